@@ -1,0 +1,612 @@
+==========================================
+uop_cache: Micro-Op Cache Block Specification
+==========================================
+
+1. Overview
+===========
+
+``uop_cache`` caches the micro-ops of RISC-V fetch blocks between decode and
+rename in one core of a 96-core server processor. Every fetch address from the
+branch predictor is looked up. A hit streams up to four chained lines of cached
+64-bit micro-ops and delivers 8 micro-ops per cycle to rename. A miss waits for
+the block's decoded instructions, cracks them by the block's vector type and
+vector length, delivers the micro-ops and installs them as lines. The 296-bit
+L2-to-instruction-cache refill bus passes through the block in two register
+stages of its own.
+
+The block is one flat level (top module ``uop_cache``) in ASAP7 at 850 MHz
+(1.176 ns) at SS, 0.63 V, 100 C. It holds 12 fakeram macros and about 47,000
+standard cells. Three revisions are built from one checkout: ``base``,
+``eco_a`` and ``eco_ab``.
+
+The decoded-instruction cache of the AT&T Hobbit CPU, described in
+"Hobbit Enables Personal Communicators" (section "The Hobbit CPU"), keeps the
+next address of each entry inside the entry. The link array of this block
+follows that idea: each line carries its successors, so a chain streams without
+a new lookup.
+
+2. Terms
+========
+
+The following terms are used throughout.
+
+============== ==============================================================
+Term           Meaning
+============== ==============================================================
+fetch block    The instructions from one fetch address up to and including
+               the first instruction marked ``last`` by decode.
+pair           A (vtype, VL) value. ``be_vtype[7:0]`` and ``be_vl[8:0]``.
+context        One of eight table entries naming a recent pair (3 bits).
+line           Up to 8 micro-ops in slots 0 to n-1, with its count n.
+chain          The 1 to 4 lines of one cached fetch block, all in one set.
+head           The first line of a chain. Only heads are looked up.
+group          The micro-ops that rename takes in one handshake.
+flush          Clearing every valid bit at once.
+============== ==============================================================
+
+3. Ports
+========
+
+All ports are synchronous to ``core_clk`` except the register port and
+``rp_rst_n``, which are synchronous to ``rp_clk``. Handshakes are valid/ready
+and transfer on a rising edge where both are high, except where noted. Every
+output is driven by a register, and every input is registered before use,
+except ``ren_ready`` (section 8.3) and the refill bus (section 12).
+
+The ports are listed by interface below.
+
+================ ========= ===== ============================================
+Port             Width     Dir   Description
+================ ========= ===== ============================================
+core_clk         1         in    Core clock, 1.176 ns
+core_rst_n       1         in    Core reset, active low, synchronous
+rp_clk           1         in    Register-port clock, 5.0 ns, asynchronous
+rp_rst_n         1         in    Register-port reset, active low, synchronous
+scan_en          1         in    Scan shift enable
+scan_in          40        in    Scan chain inputs
+scan_out         40        out   Scan chain outputs
+fetch_valid      1         in    Fetch request valid
+fetch_addr       48        in    Fetch block address (bit 0 ignored)
+fetch_ready      1         out   Fetch request accepted when high
+dec_valid        4         in    Decoded instruction slot valid
+dec_inst         384       in    Four 96-bit decoded instruction slots
+dec_credit       3         out   Credits returned this cycle (0 to 4)
+dec_lookup_valid 1         out   Lookup outcome valid
+dec_lookup_hit   1         out   Lookup outcome: 1 hit, 0 miss
+be_vset_valid    1         in    Pair update valid
+be_vtype         8         in    New vtype
+be_vl            9         in    New VL
+be_vset_ready    1         out   Pair update accepted when high
+be_redirect      1         in    Redirect, one cycle pulse, never refused
+ren_ready        1         in    Rename takes a group when high
+ren_valid        8         out   Group slot valid, slots 0 to n-1
+ren_uop          512       out   Eight 64-bit micro-op slots
+rp_req           1         in    Register-port request level
+rp_write         1         in    1 write, 0 read
+rp_addr          12        in    Register address
+rp_wdata         64        in    Write data
+rp_ack           1         out   Register-port acknowledge level
+rp_rdata         64        out   Read data, valid while rp_ack is high
+refill_in        296       in    Refill bus from L2
+refill_out       296       out   Refill bus to the instruction cache
+================ ========= ===== ============================================
+
+Slot ``s`` of a bus is bits ``[96s+95:96s]`` of ``dec_inst`` and
+``[64s+63:64s]`` of ``ren_uop``. Slot 0 is the oldest.
+
+The scan ports are present in the RTL with ``scan_out`` driven low. Scan
+insertion connects them after synthesis.
+
+4. Formats
+==========
+
+4.1 Decoded instruction
+-----------------------
+
+Decode sends each instruction as the 96-bit word below. Bits 52 to 0 carry
+decode's own information and are ignored by the block.
+
+======== =========== ========================================================
+Bits     Field       Meaning
+======== =========== ========================================================
+95       marker      Redirect marker (section 7.3). Other fields are ignored.
+94       last        Last instruction of its fetch block
+93:88    form        Instruction form (section 5.2)
+87:83    vd          Destination register
+82:78    vs1         First source register (or scalar rs1)
+77:73    vs2         Second source register
+72:70    nf          Segment field count minus one
+69:53    imm         Immediate and function bits
+52:0     --          Ignored
+======== =========== ========================================================
+
+4.2 Micro-op
+------------
+
+Each micro-op is the 64-bit word below.
+
+======== =========== ========================================================
+Bits     Field       Meaning
+======== =========== ========================================================
+63       vset        The micro-op writes vtype or VL
+62       first       First micro-op of its instruction
+61       last        Last micro-op of its instruction
+60:55    op          Operation
+54:50    vd          Destination register
+49:45    vs1         First source register
+44:40    vs2         Second source register
+39:37    field       Template step ``j`` (long forms), else 0
+36:34    reg         Register step ``r`` (or ``k`` for widening forms)
+33:26    vtype       vtype of the pair used for cracking
+25:17    vl          VL of the pair used for cracking
+16:0     imm         Immediate and function bits
+======== =========== ========================================================
+
+Register fields wrap modulo 32.
+
+4.3 Pair
+--------
+
+``vtype[2:0]`` is vlmul and ``vtype[5:3]`` is vsew. Bits 7:6 (vma, vta) are
+carried but do not change the expansion. The element width is
+SEW = 8 << vsew for vsew 0 to 3, and 64 for vsew 4 to 7. The register group
+size is LMUL = 1, 2, 4 or 8 for vlmul 0 to 3, and 1 for every other vlmul.
+VLEN is 256 bits.
+
+The register count of a pair is::
+
+    n = min(LMUL, max(1, ceil(VL * SEW / 256)))
+
+so n lies between 1 and 8. A pair is reset to vtype 0x00 and VL 0 (n = 1).
+
+5. Cracking
+===========
+
+5.1 Expansion
+-------------
+
+Every instruction of a fetch block is cracked by the pair of the block's
+lookup (section 7.2), never by a pair that arrives later. Its micro-ops are
+numbered in order, and ``first`` and ``last`` mark the ends. The fields of a
+micro-op are set by the instruction's kind.
+
+========= ============ =========================================================
+Kind      Micro-ops    Fields of micro-op i
+========= ============ =========================================================
+ONE       1            op = form, vd, vs1, vs2, imm from the instruction
+VSET      1            as ONE, and vset = 1
+VEC       n            r = i. vd + r, vs2 + r, vs1 + r only where the form
+                       groups vs1. reg = r
+WIDE      min(8, 2n)   k = i. vd + k, vs2 + (k >> 1), vs1 + (k >> 1) only
+                       where the form groups vs1. reg = k
+LONG      n x len      r = i / len, j = i mod len. Template word
+                       T = store[base + j]. vset, op and imm from T.
+                       vd = T.vd + vd + r, vs1 = T.vs1 + vs1,
+                       vs2 = T.vs2 + vs2 + r. field = j, reg = r
+========= ============ =========================================================
+
+Every micro-op carries the pair's vtype and VL. Fields not named are zero.
+The fault-only-first load (form 8) sets ``vset`` on its last micro-op,
+because it writes VL.
+
+5.2 Form table
+--------------
+
+The common-form table is fixed in the cracker. Forms 21 to 63 are reserved and
+cracked as kind ONE.
+
+==== ================== ===== ============= ================================
+Form Instruction        Kind  vs1 grouped   Long form base and length
+==== ================== ===== ============= ================================
+0    scalar             ONE   --            --
+1    vsetvli            VSET  --            --
+2    vsetivli           VSET  --            --
+3    vsetvl             VSET  --            --
+4    vle (unit stride)  VEC   no            --
+5    vse (unit stride)  VEC   no            --
+6    vlse (strided)     VEC   no            --
+7    vsse (strided)     VEC   no            --
+8    vleff              VEC   no            -- (vset on last micro-op)
+9    integer .vv        VEC   yes           --
+10   integer .vx        VEC   no            --
+11   integer .vi        VEC   no            --
+12   float .vv          VEC   yes           --
+13   vwadd.vv           WIDE  yes           --
+14   vwmul.vx           WIDE  no            --
+15   mask logical       ONE   --            --
+16   vmv.x.s            ONE   --            --
+17   vlseg              LONG  --            base 0x00, len nf + 1
+18   vsseg              LONG  --            base 0x08, len nf + 1
+19   vredsum            LONG  --            base 0x10, len 2
+20   vfredosum          LONG  --            base 0x18, len 4
+==== ================== ===== ============= ================================
+
+An instruction has at most 64 micro-ops (form 17 or 18 with nf = 7 and n = 8).
+Forms 5, 7 and 18 are stores. A store whose micro-ops do not fit in one line
+(more than 8) is an overflow store.
+
+5.3 Template store
+------------------
+
+The 256 x 64 template store holds long-form micro-op templates in the
+micro-op format. It is written and read over the register port (section 9).
+Its contents are undefined after power-up and are not changed by either reset.
+A template write flushes the cache.
+
+6. Lines and Chains
+===================
+
+6.1 Packing
+-----------
+
+The micro-ops of a fetch block are packed into lines in order, from slot 0.
+A line closes when it holds 8 micro-ops, after a micro-op with ``vset`` set,
+or at the end of the block. The next micro-op of the block opens a new line.
+A block therefore starts on a new line, and no micro-op follows a ``vset``
+micro-op in its line. A line's count is 1 to 8, and its ``vset_end`` flag is
+set when its last micro-op has ``vset`` set.
+
+A block of at most four lines is cacheable. A longer block is delivered from
+the cracker every time and is never installed.
+
+6.2 Storage
+-----------
+
+The cache has 64 sets of 8 ways. A fetch address maps to set
+``fetch_addr[6:1]`` and tag ``fetch_addr[47:7]`` (41 bits). Way ``w`` is in
+bank ``w[2]``. Every line of a chain is in the set of its head, and lines of a
+chain alternate between the banks. The arrays are shown below.
+
+============== =========================== ===================================
+Array          Storage                      Contents
+============== =========================== ===================================
+valid          flip-flops, 512 x 7 bits     per line: valid, context[2:0],
+                                            head way[2:0] (own way for a head)
+tag            2 x fakeram7_64x256          word = set. Macro b holds ways
+                                            4b to 4b+3, 64 bits a way
+link           1 x fakeram7_64x256          word = set, 32 bits a way
+data           8 x fakeram_256x128          bank b, macro m: word
+                                            {set, way[1:0]}, bits
+                                            [16s+15:16s] = bits
+                                            [16m+15:16m] of slot s
+template       1 x fakeram_256x64           256 micro-op templates
+============== =========================== ===================================
+
+A line pointer holds valid (1), way (3), count (4) and vset_end (1). Its set is
+that of the chain. The tag and link entries are below. Unlisted bits are zero.
+
+=========== ====== ==========================================================
+Entry       Bits   Field
+=========== ====== ==========================================================
+tag         40:0   tag
+tag         44:41  head line's count
+tag         45     head line's vset_end
+tag         54:46  next pointer (line 2 of the chain)
+link        8:0    next pointer
+link        17:9   next-but-one pointer
+=========== ====== ==========================================================
+
+A pointer field is ``{vset_end, count[3:0], way[2:0], valid}`` from its top
+bit down. Only a head's tag entry is written. The link entry of every line of
+a chain is written.
+
+6.3 Chain validity
+------------------
+
+A line belongs to the chain whose head way it records. The valid bits of a
+chain are changed only together, in one cycle, within one row of the valid
+array. A chain therefore never loses a line while another stays valid, and no
+pointer can lead into a reused way. A lookup hits only a valid head (head way
+equal to its own way) whose context equals the lookup's and whose tag equals
+the address tag. At most one head in a set matches an address and context.
+
+7. Operation
+============
+
+7.1 Pipeline
+------------
+
+A hit with the stream idle and rename ready takes six cycles from the fetch
+handshake at edge t to the first rename handshake at edge t+6. The stages are
+shown below.
+
+====== ===== =================================================================
+Edge   Stage Work
+====== ===== =================================================================
+t      F     fetch address into the fetch register
+t+1    T     tag macros and valid row read by set; context captured
+t+2    W     compare, hit way, outcome entry written with the head's next
+              pointer from its tag entry
+t+3    D     data macros read: head line in one bank, next line in the other;
+              link macro read with the pair's second line
+t+4    X     rotate and compaction in each slice, slice register
+t+5    O     delivery select, output register at the north edge
+t+6    --    rename takes the group
+====== ===== =================================================================
+
+7.2 Lookup and outcome
+----------------------
+
+``fetch_ready`` is low while the outcome queue (8 entries) may fill, while the
+line builder holds the tag macros, and during reset. The context of a lookup is
+the current context at edge t+1, so a fetch accepted at the edge of a pair
+update, or earlier, uses the previous pair, and one accepted later uses the
+new pair.
+
+Each lookup gives exactly one outcome on ``dec_lookup_valid`` and
+``dec_lookup_hit``, in fetch order. Decode sends the instructions of exactly
+the blocks whose outcome is a miss, in the same order, and drops the
+instructions of blocks that hit. The outcome queue keeps every block in program
+order, a hit with its head and a miss with its pair.
+
+7.3 Redirects
+-------------
+
+``be_redirect`` sampled at edge t discards every fetch accepted at edges up to
+and including t, and all work for them. Its effect is seen as below.
+
+============================ ================================================
+Port                         After ``be_redirect`` at edge t
+============================ ================================================
+fetch                        handshakes from t+1 are the new path
+dec_lookup_valid             outcomes at edges up to t+1 are old path and
+                             must be dropped by decode
+ren_valid                    groups taken at edges up to t+1 may be old path,
+                             from t+2 only new-path groups
+dec_valid                    instructions are dropped, their credits
+                             returned, until decode's marker for this redirect
+============================ ================================================
+
+Decode sends one marker slot for each redirect, after its last old-path
+instruction and at an edge later than t. The block counts redirects against
+markers (up to 31 outstanding) and drops every instruction while any marker is
+owed. Markers take a credit like any slot.
+
+A pair update and a redirect at one edge apply in that order. The back end
+sends a redirect with every update that changes the pair of fetches already
+made. An update alone applies to later lookups only.
+
+7.4 Contexts
+------------
+
+The context table holds eight pairs with a least-recently-used order. A pair
+update that matches a held pair makes its context current. Otherwise the
+least-recently-used context takes the new pair and becomes current, and in the
+same cycle every line of that context is cleared. This counts as a flush for
+builds in progress (section 7.8). After reset context 0 holds the reset pair and is current, and the
+other seven are empty. ``be_vset_ready`` is high except during reset, so one
+update a cycle is accepted.
+
+7.5 Hit streaming
+-----------------
+
+The stream reads a pair of lines each cycle, the first from one bank and the
+second from the other. The group is the rest of the first line from the offset
+and the start of the second, up to 8 micro-ops. The pair advances by two
+lines when both are used up, else by one, with the offset in the new first
+line. Each cycle the link macro is read once with the pair's second line, and
+its entry gives the next and next-but-one lines, so the advance needs one SRAM
+read and the select within a cycle.
+
+After a chain's last line the stream continues with the next chain's head from
+the outcome queue, without a bubble, when the next block hits. The second
+line of a pair is not used, and the group is short, when it is in the same
+bank as the first, when no next line is ready, or when the next block is a
+miss. The sustained rate is 8 micro-ops a cycle on any loop of hits whose lines
+alternate banks across block boundaries, for example blocks of one full line
+and one of 4 micro-ops.
+
+Micro-ops reach rename in program order in slots 0 to n-1 of a group. The
+split of the stream into groups is otherwise free in the base revision.
+
+7.6 Misses
+----------
+
+A miss waits at the head of the outcome queue until every older hit has left
+the stream. The cracker then takes the block's instructions from the decode
+queue, up to ``CRACK_WIDTH`` (4) a cycle, and emits its lines in order, one
+line a cycle at most. Each line is one group to rename. A long form expands one
+micro-op a cycle from the template store. On back-to-back misses of
+single-micro-op instructions the cracker takes 4 instructions a cycle.
+
+A hit behind a miss waits until the miss has been delivered and its install
+has ended or been dropped.
+
+7.7 Install
+-----------
+
+The line builder collects the lines of one block at a time. A block that
+starts while an earlier build is still installing is delivered but not built.
+The install runs in this order:
+
+1. The tag words of the set are read from both tag macros and the valid row is
+   read, with lookups held. The build is dropped if a valid head with the same
+   tag and context is already in the set.
+2. The head's bank is opposite to the bank of the last line delivered before
+   the block in program order, and later lines alternate.
+3. Free ways are taken first. A way is free when it is invalid and no entry of
+   the outcome queue or the stream holds its chain. Otherwise whole chains
+   whose heads are not held are evicted, one a cycle, in a rotating order. The
+   build is dropped if too few ways can be freed.
+4. The data lines and the link word are written while the stream is idle, and
+   the head's tag entry by read-modify-write of its macro, with lookups held.
+5. The valid bits of all lines of the chain are set in one cycle, unless a
+   flush has occurred since the block's lookup, a redirect has discarded the
+   block, or the cache is disabled. In those cases the build is dropped.
+
+Which ways are chosen does not change what rename sees.
+
+7.8 Flushes
+-----------
+
+A flush clears every valid bit in one cycle. Every outcome-queue entry and the
+build in progress record that a flush has occurred, so every build of a block
+looked up before the flush is dropped at step 5 of section 7.7. A flush comes from a
+write of 1 to the control register's flush bit, from a template write, and from
+a context recycle (which clears only that context's lines). Chains held by the
+outcome queue or the stream still stream their old lines, because a flush does
+not change the data macros and held ways are not reused.
+
+8. Flow Control
+===============
+
+8.1 Decode credits
+------------------
+
+The decode queue holds 24 slots. Decode sends a slot (instruction or marker)
+only with a credit, and ``dec_credit`` returns 0 to 4 credits a cycle as slots
+leave the queue. Decode holds no credits after reset. The block returns all 24
+in the six cycles after ``core_rst_n`` is released, 4 a cycle. Decode's credit
+loop is five cycles when decode registers its credits, so 24 slots keep 4
+instructions a cycle flowing.
+
+8.2 Pair update
+---------------
+
+``be_vset_ready`` is low only during reset.
+
+8.3 Rename
+----------
+
+``ren_valid`` and ``ren_uop`` are driven by the output register. A group is
+taken at an edge where ``ren_ready`` and any ``ren_valid`` bit are high.
+``ren_ready`` drives only the clock-gate enables of the output register and the
+skid buffer, and one register. The stream and the cracker stop on that
+registered copy, and the skid buffer holds every group already in flight, so
+no group is dropped or delivered twice.
+
+9. Register Port
+================
+
+9.1 Handshake
+-------------
+
+The register port uses a four-phase level handshake on ``rp_clk``:
+``rp_req`` rises with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable,
+``rp_ack`` rises when the access is done (with ``rp_rdata`` valid for a read),
+``rp_req`` falls, and ``rp_ack`` falls. The address and data must stay stable
+while ``rp_req`` is high. A new request may rise only after ``rp_ack`` has
+fallen. Every access is idempotent, so an access repeated after a reset of
+either side is harmless.
+
+9.2 Registers
+-------------
+
+The registers are listed below. Other addresses read as zero and ignore
+writes, and are still acknowledged.
+
+============== ====== ======= ===========================================
+Address        Access Reset   Contents
+============== ====== ======= ===========================================
+0x000 - 0x0FF  RW     --      Template store entry ``rp_addr[7:0]``
+0x100          RW     0x1     Control. Bit 0 enable: when 0 every lookup
+                              misses and nothing is installed. Bit 1
+                              flush: a write of 1 flushes, reads as 0
+0x102          RO     0       Hit count, 32 bits, wraps
+0x103          RO     0       Miss count, 32 bits, wraps
+============== ====== ======= ===========================================
+
+A template access waits while a long form is expanding, so every long form
+uses the templates from before or after a write, never a mixture. Lines built
+across a template write are dropped, because the write flushes.
+
+10. Clocks and Resets
+=====================
+
+10.1 Clocks
+-----------
+
+``core_clk`` (1.176 ns) clocks everything except the register-port front end,
+which runs on ``rp_clk`` (5.0 ns, asynchronous). The request level crosses
+into ``core_clk`` and the acknowledge level back to ``rp_clk``, each through a
+two-flop synchronizer. Address, write data and read data cross as qualified
+data, held stable by the handshake. In mode ``shift`` both clocks run at
+10 ns with ``scan_en`` high.
+
+10.2 Resets
+-----------
+
+Both resets are synchronous, because no ASAP7 scan flop has an asynchronous
+reset. Each acts on its own domain only. Every clock-gate enable includes its
+domain's reset, so gated registers are cleared too. No port accepts a transfer
+while the logic behind it is in reset.
+
+================= =============================================================
+Reset             Effect
+================= =============================================================
+core_rst_n        Clears every valid bit, the context table, the outcome queue,
+                  the stream, the cracker, the decode queue, the line builder
+                  and the output register. ``fetch_ready``,
+                  ``be_vset_ready``, ``dec_credit``, ``dec_lookup_valid`` and
+                  ``ren_valid`` are low during reset. The core side of the
+                  register port drops its acknowledge and raises none while in
+                  reset. A request still pending when the core leaves reset is
+                  then carried out. The control register returns to 0x1 and
+                  the counters to 0. The template store keeps its contents.
+rp_rst_n          Clears the front end's request and ``rp_ack``. An access
+                  already seen by the core completes in the core, and its
+                  acknowledge is absorbed. The front end accepts a new request
+                  only once the core's acknowledge is low.
+================= =============================================================
+
+The address, write-data and read-data holding registers of the register port
+have no reset, so a reset of one side never changes data that the other side
+may be sampling. The refill stages have no reset.
+
+11. Scan and Clock Gating
+=========================
+
+Every flop is a mux-D scan flop. Chains are separate for each clock domain,
+hold at most 400 flops, and never end on a synchronizer's first stage. The
+scan ports are 40 chains, one of them for ``rp_clk``. Clock gates are
+ICGx1_ASAP7_75t_R behind the ``clock_gate`` wrapper, with SE on ``scan_en``.
+Gating covers the decode queue slots, the line buffer, the valid array rows,
+the slice and output registers and the control registers.
+
+12. Refill Bus
+==============
+
+``refill_in`` is registered in stage one at the west edge, and stage one
+drives stage two at the east edge, which drives ``refill_out``. The bus is
+delayed by exactly two ``core_clk`` cycles, with no reset and no other logic.
+
+13. Floorplan
+=============
+
+The core is a rectangle at 45% utilization, counting macros. Its width is set
+by the data row and its height by area.
+
+The eight data macros form one row across the upper core as four facing pairs,
+one per 16-bit slice, with a 22 um channel in each pair that holds that
+slice's ``xbar_slice``. The row is two 15 um refill columns, eight 16.72 um
+macros, four 22 um channels and 2 um halos, about 268 um. The tag, link and
+template macros form a second row below, with the link macro at the centre and
+the template macro nearest the cracker. The decode queue, cracker, context
+table and register-port unit sit in the south band under their pins.
+
+Pins are placed by interface: rename on the north edge in slice order over the
+channels; decode, fetch, back end, register port, clocks, resets and scan on
+the south edge; ``refill_in`` on the west edge and ``refill_out`` on the east
+edge at the height of the data row. Signals route on M1 to M7, and M8 and M9
+carry power.
+
+14. Budgets
+===========
+
+Timing at SS with 5% OCV and 35 ps setup uncertainty leaves about 1,140 ps a
+cycle. The fakeram views are typical only and carry a 10% derate, so every
+SRAM figure below is an estimate.
+
+====================================================== ==========
+Path                                                   Budget
+====================================================== ==========
+link loop: clock-to-q, way and bank select, wire,       700 ps
+data setup
+tag read, 41-bit compare, next pointer select          700 ps
+data read, 16:1 compaction select, slice register      500 ps
+refill stage one to stage two, 253 um, repeated        300 ps
+====================================================== ==========
+
+Port budgets are 530 ps (fetch), 470 ps (decode), 640 ps (back end), 590 ps
+(rename), 470 ps (refill) and 2.5 ns (register port), each way, from the mean
+clock arrival at the port registers.

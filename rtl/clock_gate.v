@@ -1,0 +1,18 @@
+// ============================================================================
+// clock_gate.v : integrated clock gate wrapper
+// ============================================================================
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire scan_en,
+  output wire gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_64x256.v : behavioural model of the 64 x 256 fakeram macro
+// ============================================================================
+// The kit ships only an empty stub for this macro. Timing follows the kit's
+// fakeram models: the read data appear after the clock edge that samples the
+// address, a write returns the old word, and the output is unknown after an
+// edge with ce_in low.
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
