@@ -333,11 +333,24 @@ the current context at edge t+1, so a fetch accepted at the edge of a pair
 update, or earlier, uses the previous pair, and one accepted later uses the
 new pair.
 
+The fetch source may withdraw or change a request before it is taken, because
+the block samples ``fetch_addr`` only at a transfer.
+
 Each lookup gives exactly one outcome on ``dec_lookup_valid`` and
 ``dec_lookup_hit``, in fetch order. Decode sends the instructions of exactly
 the blocks whose outcome is a miss, in the same order, and drops the
 instructions of blocks that hit. The outcome queue keeps every block in program
-order, a hit with its head and a miss with its pair.
+order, a hit with its head and a miss with its pair. A lookup while the cache
+is disabled is a miss. A flush or a change of the enable bit made by a register
+write is in force for every fetch taken after ``rp_ack`` rises for that
+write.
+
+Decode's slots follow these rules:
+
+* ``dec_valid`` is contiguous from slot 0.
+* One beat may carry the end of one fetch block and the start of the next.
+* Slots are taken in slot order. A marker may share a beat with instructions,
+  and the slots after it are kept when no further marker is owed.
 
 7.3 Redirects
 -------------
@@ -359,10 +372,13 @@ dec_valid                    instructions are dropped, their credits
 
 Decode sends one marker slot for each redirect, after its last old-path
 instruction and at an edge later than t. The block counts redirects against
-markers (up to 31 outstanding) and drops every instruction while any marker is
-owed. Markers take a credit like any slot.
+markers and drops every instruction while any marker is owed. The slots in the
+decode queue when the redirect is sampled are dropped too. Markers take a
+credit like any slot. The count holds 31, and decode must never owe more.
 
-A pair update and a redirect at one edge apply in that order. The back end
+A pair update and a redirect at one edge apply in that order. Redirects and
+pair updates during core reset are ignored, and decode and the back end are
+reset with the block, so no marker is owed after a reset. The back end
 sends a redirect with every update that changes the pair of fetches already
 made. An update alone applies to later lookups only.
 
@@ -374,8 +390,11 @@ update that matches a held pair makes its context current. Otherwise the
 least-recently-used context takes the new pair and becomes current, and in the
 same cycle every line of that context is cleared. This counts as a flush for
 builds in progress (section 7.8). After reset context 0 holds the reset pair and is current, and the
-other seven are empty. ``be_vset_ready`` is high except during reset, so one
-update a cycle is accepted.
+other seven are empty. Empty contexts are taken before any held pair is
+recycled, and taking one is handled as a recycle (it clears no line but counts
+as a flush). A context made current moves to the most-recently-used position.
+``be_vset_ready`` is high except during reset, so one update a cycle is
+accepted.
 
 7.5 Hit streaming
 -----------------
@@ -427,7 +446,9 @@ The install runs in this order:
 3. Free ways are taken first. A way is free when it is invalid and no entry of
    the outcome queue or the stream holds its chain. Otherwise whole chains
    whose heads are not held are evicted, one a cycle, in a rotating order. The
-   build is dropped if too few ways can be freed.
+   build is dropped if too few ways can be freed. Ways are chosen and chains
+   evicted only while lookups are held and stages T and W are empty, so every
+   lookup in flight is already in the outcome queue and holds its chain.
 4. The data lines and the link word are written while the stream is idle, and
    the head's tag entry by read-modify-write of its macro, with lookups held.
 5. The valid bits of all lines of the chain are set in one cycle, unless a
@@ -456,7 +477,9 @@ not change the data macros and held ways are not reused.
 The decode queue holds 24 slots. Decode sends a slot (instruction or marker)
 only with a credit, and ``dec_credit`` returns 0 to 4 credits a cycle as slots
 leave the queue. Decode holds no credits after reset. The block returns all 24
-in the six cycles after ``core_rst_n`` is released, 4 a cycle. Decode's credit
+in the six cycles after ``core_rst_n`` is released, 4 a cycle. With r the
+first edge at which ``core_rst_n`` is sampled high, decode samples
+``dec_credit`` as 0 at edge r and as 4 at edges r+1 to r+6. Decode's credit
 loop is five cycles when decode registers its credits, so 24 slots keep 4
 instructions a cycle flowing.
 
@@ -469,7 +492,10 @@ instructions a cycle flowing.
 ----------
 
 ``ren_valid`` and ``ren_uop`` are driven by the output register. A group is
-taken at an edge where ``ren_ready`` and any ``ren_valid`` bit are high.
+taken at an edge where ``ren_ready`` and any ``ren_valid`` bit are high. The
+output register loads whenever it holds no valid group, whatever
+``ren_ready`` is. A valid group stays unchanged while ``ren_ready`` is low,
+unless a redirect (section 7.3) or a core reset removes it.
 ``ren_ready`` drives only the clock-gate enables of the output register and the
 skid buffer, and one register. The stream and the cracker stop on that
 registered copy, and the skid buffer holds every group already in flight, so
@@ -487,13 +513,24 @@ The register port uses a four-phase level handshake on ``rp_clk``:
 ``rp_req`` falls, and ``rp_ack`` falls. The address and data must stay stable
 while ``rp_req`` is high. A new request may rise only after ``rp_ack`` has
 fallen. Every access is idempotent, so an access repeated after a reset of
-either side is harmless.
+either side is harmless. With rename ready an access takes at most 6 ``rp_clk``
+cycles plus 80 ``core_clk`` cycles, because a template access waits for the
+long form being expanded. After a write ``rp_rdata`` keeps its previous value.
+
+Each request carries a one-bit sequence tag inside the block, toggled for every
+new request and held with the address. The core returns the tag of the access
+that it carried out together with its acknowledge, and the front end takes only
+an acknowledge whose tag matches its current request. An access repeated after
+a core reset therefore never acknowledges a later request. The crossing relies
+on ``core_clk`` being faster than ``rp_clk`` in mode ``func``, so the core sees
+every low phase of the request level.
 
 9.2 Registers
 -------------
 
-The registers are listed below. Other addresses read as zero and ignore
-writes, and are still acknowledged.
+The registers are listed below. Other addresses, and writes to read-only
+registers, read as zero or are ignored, and are still acknowledged. The
+counters count every outcome given on ``dec_lookup_valid``.
 
 ============== ====== ======= ===========================================
 Address        Access Reset   Contents
@@ -501,9 +538,12 @@ Address        Access Reset   Contents
 0x000 - 0x0FF  RW     --      Template store entry ``rp_addr[7:0]``
 0x100          RW     0x1     Control. Bit 0 enable: when 0 every lookup
                               misses and nothing is installed. Bit 1
-                              flush: a write of 1 flushes, reads as 0
-0x102          RO     0       Hit count, 32 bits, wraps
-0x103          RO     0       Miss count, 32 bits, wraps
+                              flush: a write of 1 flushes, reads as 0.
+                              Bits 63:2 read as 0
+0x102          RO     0       Hit count, 32 bits, wraps. Bits 63:32
+                              read as 0
+0x103          RO     0       Miss count, 32 bits, wraps. Bits 63:32
+                              read as 0
 ============== ====== ======= ===========================================
 
 A template access waits while a long form is expanding, so every long form
@@ -553,12 +593,15 @@ The address, write-data and read-data holding registers of the register port
 have no reset, so a reset of one side never changes data that the other side
 may be sampling. The refill stages have no reset.
 
+Each reset must be asserted for at least 8 cycles of its own clock with the
+clock running. The two resets may be asserted and released in any order.
+
 11. Scan and Clock Gating
 =========================
 
 Every flop is a mux-D scan flop. Chains are separate for each clock domain,
 hold at most 400 flops, and never end on a synchronizer's first stage. The
-scan ports are 40 chains, one of them for ``rp_clk``. Clock gates are
+scan ports are 40 chains. Chain 39 is the ``rp_clk`` chain. Clock gates are
 ICGx1_ASAP7_75t_R behind the ``clock_gate`` wrapper, with SE on ``scan_en``.
 Gating covers the decode queue slots, the line buffer, the valid array rows,
 the slice and output registers and the control registers.
