@@ -515,7 +515,9 @@ while ``rp_req`` is high. A new request may rise only after ``rp_ack`` has
 fallen. Every access is idempotent, so an access repeated after a reset of
 either side is harmless. With rename ready an access takes at most 6 ``rp_clk``
 cycles plus 80 ``core_clk`` cycles, because a template access waits for the
-long form being expanded. After a write ``rp_rdata`` keeps its previous value.
+long form being expanded. After a write ``rp_rdata`` keeps its previous value. An
+acknowledge already given stays high until ``rp_req`` falls, even across a
+core reset.
 
 Each request carries a one-bit sequence tag inside the block, toggled for every
 new request and held with the address. The core returns the tag of the access
