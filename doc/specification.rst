@@ -519,13 +519,34 @@ long form being expanded. After a write ``rp_rdata`` keeps its previous value. A
 acknowledge already given stays high until ``rp_req`` falls, even across a
 core reset.
 
-Each request carries a one-bit sequence tag inside the block, toggled for every
-new request and held with the address. The core returns the tag of the access
-that it carried out together with its acknowledge, and the front end takes only
-an acknowledge whose tag matches its current request. An access repeated after
-a core reset therefore never acknowledges a later request. The crossing relies
-on ``core_clk`` being faster than ``rp_clk`` in mode ``func``, so the core sees
-every low phase of the request level.
+The crossing follows these rules, each needed against a failing case of the
+handshake model (section 15):
+
+* The front end starts an access on the level of ``rp_req``, not on its rising
+  edge, so a master that keeps ``rp_req`` high through ``rp_rst_n`` still gets
+  its access.
+* After ``rp_rst_n`` is released, the front end loads no request for two
+  ``rp_clk`` edges, and then only while the synchronized core acknowledge is
+  low.
+* After ``core_rst_n`` is released, the core serves no request for 16
+  ``core_clk`` cycles, so that its dropped acknowledge reaches the front end.
+  It then carries out a request that is still pending.
+* An access that the core has taken but not yet acknowledged is finished but
+  not acknowledged if the request level was seen low while it waited. The core
+  then takes the request level afresh.
+* ``rp_rdata`` is a front-end register, loaded from the core's read-data
+  holding register at the edge at which ``rp_ack`` rises and held until the
+  next load.
+
+These rules rely on ``core_clk`` being faster than ``rp_clk`` in mode
+``func``: the core reacts to a change of the request level within 4
+``core_clk`` cycles, which is less than two ``rp_clk`` cycles.
+
+A read returns the value of the last acknowledged write, with two exceptions
+across resets. A template write abandoned by ``rp_rst_n`` may or may not have
+taken effect. After a core reset that falls inside or after a write's
+handshake, the control register reads either its reset value or the written
+value, because the core repeats a write still pending when it leaves reset.
 
 9.2 Registers
 -------------
@@ -655,3 +676,14 @@ refill stage one to stage two, 253 um, repeated        300 ps
 Port budgets are 530 ps (fetch), 470 ps (decode), 640 ps (back end), 590 ps
 (rename), 470 ps (refill) and 2.5 ns (register port), each way, from the mean
 clock arrival at the port registers.
+
+15. Protocol Models
+===================
+
+Two Murphi models check the protocols of the block before and beside the RTL.
+``make model`` runs both. The register-port model covers the four-phase
+handshake across the two clocks with independent resets of both domains, and
+gives the crossing rules of section 9.1. The set-pipeline model covers lookup,
+install, replacement, flush, context recycle and redirect on two sets. What
+each model checks, what it leaves out and its results are given in
+"uop_cache: Protocol Models".
