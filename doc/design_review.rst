@@ -1,0 +1,154 @@
+==========================
+uop_cache: Design Review
+==========================
+
+1. Reviews
+==========
+
+The plan of ``uop_cache`` was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the hazards of
+the design itself. Each finding is a fault shown by a failing case. The later
+changes to the architecture had a second review. All findings are settled in
+"uop_cache: Micro-Op Cache Block Specification", and the tables give the
+section that now holds each fix.
+
+A finding is serious when its case gives wrong micro-ops, loses data or misses
+a target of the specification. It is minor when it only costs performance that
+no target covers.
+
+2. Review of the Plan
+=====================
+
+The findings on the plan are listed below.
+
+=== ================================== ======== ================================ =======================
+Id  Failing case                       Severity Fix (specification section)      Covered by
+=== ================================== ======== ================================ =======================
+R1  The second line of a chain (set 9, serious  All lines of a chain are in the  replace, set_pipeline
+    way 6) is reused by a later miss            head's set and record its head
+    while its head (set 5, way 1)               way. Chains are evicted whole,
+    stays valid, and the next fetch of          and chains held by the outcome
+    the chain streams the other                 queue or the stream are not
+    block's micro-ops after its first           evicted (6.2, 6.3, 7.7).
+    line. A hit waiting behind a miss
+    loses its line the same way.
+R2  With ``ren_ready`` low on one edge serious  A skid buffer holds the groups   stalls
+    in four, a cracker group is lost,           in flight, and the stream and
+    and each rewind of the stream               the cracker stop on the
+    costs two bubbles. Hits fall to             registered ``ren_ready`` (8.3).
+    about 2 micro-ops a cycle.
+R3  Blocks of 8 + 4 micro-ops deliver  serious  The link entry holds the next    workload (8.0), replace
+    8, 4, 8, 4 (6.0 a cycle), because           and next-but-one pointers, so    (two heads in one bank)
+    one pointer is found a cycle and a          the pair advances by two lines.
+    chain's last line can share a bank          A new head goes in the bank
+    with the next head.                         opposite the last line delivered
+                                                before it. The sustained figure
+                                                is defined on loops whose lines
+                                                alternate banks (6.2, 7.5, 7.7).
+R4  With three fetches back to back,   serious  Lookups take the head's next     SRAM assertions (all
+    the third lookup reads the link             pointer from its tag entry and   runs), workload, misses
+    macro while the first chain                 do not read the link macro. Data
+    streams from it. Each tag                   and link writes are made only
+    read-modify-write also blocks all           while the stream is idle, and
+    sets.                                       lookups are held during each tag
+                                                read-modify-write (6.2, 7.5,
+                                                7.7).
+R5  An 8-instruction loop at LMUL 1    serious  Decode is given each outcome and workload (decode at 4 a
+    could hit at 8 micro-ops a cycle,           sends only the blocks that       cycle)
+    but each outcome waits for decode,          missed, so hits do not wait for
+    at 4 instructions a cycle, to send          decode (7.2). This replaces the
+    its block for dropping. Delivery            plan's drop count (S1).
+    settles at 4.
+R6  A template write at cycle 104      serious  Outcome entries and the build in longforms, flush,
+    flushes at 105, but a build begun           progress record each flush, and  set_pipeline. ECO B
+    at 103 sets its head valid at 108           a build of a block looked up     only on eco_ab
+    with the old expansion. Setting             before a flush is dropped at
+    the ECO B bit during a build                install (7.7, 7.8). The ECO B
+    leaves an overflow store cached.            bit is checked at install.
+R7  With ``ren_ready`` low, the        serious  Every clock-gate enable includes reset_core
+    clock-gated output register keeps           its domain's reset (10.2).
+    ``ren_valid`` at 8'hFF through
+    ``core_rst_n``, and rename takes a
+    stale group after the release.
+    Gated valid rows keep stale bits
+    the same way.
+R8  Two 15 um refill columns, eight    serious  Width from the data row (about   floorplan script,
+    16.72 um macros and four 22 um              268 um) and height from area.    ``signoff run --early``
+    channels need 251.76 um of a 252            The template macro moves to the
+    um core before halos, and 267.76            tag and link row, and each
+    um with 2 um halos. A flop cannot           refill bit is repeated in the
+    drive the 253 um refill run within          channels (13, 14).
+    the slew limit.
+R9  Credits out, ``dec_valid``, port   minor    The queue has 24 slots (8.1).    misses (4.0), credits
+    register, queue write and credit
+    return take five cycles, so a
+    16-slot queue holds decode to 3.2
+    instructions a cycle on misses.
+=== ================================== ======== ================================ =======================
+
+3. Review of the Architecture Changes
+=====================================
+
+The findings on the changed architecture are listed below.
+
+=== ================================== ======== ================================ =======================
+Id  Failing case                       Severity Fix (specification section)      Covered by
+=== ================================== ======== ================================ =======================
+S1  On a loop of cached 8-instruction  serious  Each outcome goes to decode in   workload, misses
+    blocks, hits retire a block a               fetch order on
+    cycle while decode sends half a             ``dec_lookup_valid`` and
+    block. The count of hit blocks              ``dec_lookup_hit``, and decode
+    still to drop grows without limit           sends only the blocks that
+    and overflows.                              missed. There is no drop count
+                                                (7.2).
+S2  A pair update between a block's    serious  A block is cracked with its      contexts, redirects,
+    lookup and its cracking makes the           lookup's pair, held in the       set_pipeline
+    cracker use the new pair, and the           outcome queue. An update that
+    lines are cached under the old              changes the pair of fetches
+    context.                                    already made comes with a
+                                                redirect, and a recycle flushes
+                                                builds in flight (5.1, 7.3,
+                                                7.4).
+S3  A continuation line stays valid    serious  All lines of a chain are in the  replace, set_pipeline
+    after its head is evicted. When             head's set and record the head
+    the head's way holds another chain          way in the valid array. A
+    and the stale line is later chosen          chain's valid bits change only
+    as victim, clearing its recorded            together, in one cycle (6.2,
+    head invalidates that other chain.          6.3).
+S4  ECO A ends a group after a         serious  In the base a line ends after    contexts, misses. Group
+    micro-op that writes vtype or VL,           such a micro-op and its pointer  end only on eco_a
+    but the stream has already                  carries a vset_end flag, so the
+    advanced past the micro-ops after           ECO only stops pairing after a
+    it, and they are lost.                      flagged first line (6.1, 6.2).
+S5  After a redirect, old-path         serious  Decode sends one marker slot per redirects
+    instructions still arrive from              redirect after its last old-path
+    decode and cannot be told from the          instruction, and the block drops
+    new path, so they are cracked.              all slots while a marker is owed
+                                                (7.3).
+S6  A reset of one domain clears a     serious  The holding registers have no    reset_rp, reset_core,
+    register-port address, write-data           reset, and after an ``rp_clk``   rp_handshake
+    or read-data register while the             reset a new request is loaded
+    other domain samples it. A write            only once the core's acknowledge
+    lands at a wrong address or a read          is low (10.2).
+    returns wrong data.
+=== ================================== ======== ================================ =======================
+
+4. Coverage
+===========
+
+A name in the last column refers to one of the following:
+
+- a testbench run, started as ``+test=NAME`` (workload, misses, contexts,
+  redirects, stalls, credits, longforms, replace, flush, refill, reset_core and
+  reset_rp), which sign-off also runs on the netlists
+- a Murphi model run by ``make model`` (rp_handshake and set_pipeline)
+- the assertions against two users of one SRAM in a cycle, placed in the units
+  that own the SRAM ports
+- the floorplan script, and ``signoff run --early`` on the placed database
+
+A figure in parentheses is the one that the run must print, such as
+``FIGURE hit_uops_per_cycle 8.0`` for workload and
+``FIGURE miss_insts_per_cycle 4.0`` for misses. The ECO B part of R6 and the
+group end of S4 belong to the eco_ab and eco_a revisions, and the base runs do
+not cover them.
