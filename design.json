@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misses",
+      "+test=contexts",
+      "+test=redirects",
+      "+test=stalls",
+      "+test=credits",
+      "+test=longforms",
+      "+test=replace",
+      "+test=flush",
+      "+test=refill",
+      "+test=reset_core",
+      "+test=reset_rp"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/uop_model.py",

@@ -411,9 +411,12 @@ After a chain's last line the stream continues with the next chain's head from
 the outcome queue, without a bubble, when the next block hits. The second
 line of a pair is not used, and the group is short, when it is in the same
 bank as the first, when no next line is ready, or when the next block is a
-miss. The sustained rate is 8 micro-ops a cycle on any loop of hits whose lines
-alternate banks across block boundaries, for example blocks of one full line
-and one of 4 micro-ops.
+miss. The group is also short when the rest of the first line and the whole
+second line hold fewer than 8 micro-ops, because a group takes from two lines
+at most. The sustained rate is 8 micro-ops a cycle on a loop of hits of blocks
+made of one full line and one line of 4 micro-ops, whose lines alternate banks
+across block boundaries. This is the workload that defines the figure
+``hit_uops_per_cycle``.
 
 Micro-ops reach rename in program order in slots 0 to n-1 of a group. The
 split of the stream into groups is otherwise free in the base revision.
