@@ -328,7 +328,10 @@ t+6    --    rename takes the group
 ----------------------
 
 ``fetch_ready`` is low while the outcome queue (8 entries) may fill, while the
-line builder holds the tag macros, and during reset. The context of a lookup is
+line builder holds the tag macros or is about to take them, and during reset.
+The line builder takes the tag macros only at an edge where the fetch
+register is empty, so stage T and the line builder never use them at one
+edge. The context of a lookup is
 the current context at edge t+1, so a fetch accepted at the edge of a pair
 update, or earlier, uses the previous pair, and one accepted later uses the
 new pair.
@@ -463,8 +466,9 @@ Which ways are chosen does not change what rename sees.
 7.8 Flushes
 -----------
 
-A flush clears every valid bit in one cycle. Every outcome-queue entry and the
-build in progress record that a flush has occurred, so every build of a block
+A flush clears every valid bit in one cycle. Every outcome-queue entry,
+including one written in the cycle of the flush, and the build in progress
+record that a flush has occurred, so every build of a block
 looked up before the flush is dropped at step 5 of section 7.7. A flush comes from a
 write of 1 to the control register's flush bit, from a template write, and from
 a context recycle (which clears only that context's lines). Chains held by the
