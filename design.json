@@ -9,6 +9,7 @@
     "rtl/refill_pipe.v",
     "rtl/rp_if.v",
     "rtl/decode_queue.v",
+    "rtl/form_table.v",
     "rtl/cracker.v",
     "rtl/context_table.v",
     "rtl/valid_array.v",
@@ -21,16 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "rp_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "rp_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "rp_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rp_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "uop_cache_tb",
-    "files": ["tb/uop_cache_tb.sv"],
+    "files": [
+      "tb/uop_cache_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -49,9 +72,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/uop_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_uops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Hobbit Enables Personal Communicators"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_uops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hobbit Enables Personal Communicators"
+    ]
+  }
 }
