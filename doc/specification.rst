@@ -609,10 +609,14 @@ core_rst_n        Clears every valid bit, the context table, the outcome queue,
                   and the output register. ``fetch_ready``,
                   ``be_vset_ready``, ``dec_credit``, ``dec_lookup_valid`` and
                   ``ren_valid`` are low during reset. The core side of the
-                  register port drops its acknowledge and raises none while in
-                  reset. A request still pending when the core leaves reset is
-                  then carried out. The control register returns to 0x1 and
-                  the counters to 0. The template store keeps its contents.
+                  register port drops its internal acknowledge and raises
+                  none while in reset. An acknowledge that it raised before
+                  the reset can still reach ``rp_ack`` through the
+                  synchronizer, and ``rp_ack`` then stays high until
+                  ``rp_req`` falls (section 9.1). A request still pending
+                  when the core leaves reset is then carried out. The control
+                  register returns to 0x1 and the counters to 0. The template
+                  store keeps its contents.
 rp_rst_n          Clears the front end's request and ``rp_ack``. An access
                   already seen by the core completes in the core, and its
                   acknowledge is absorbed. The front end accepts a new request
