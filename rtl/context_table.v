@@ -104,10 +104,16 @@ module context_table (
             older[8*entry+other] <= 1'b1;
         end
       end
-      if (recycle) begin
-        entry_valid[victim_ctx]          <= 1'b1;
-        entry_vtype[8*victim_ctx +: 8]   <= vtype_q;
-        entry_vl[9*victim_ctx +: 9]      <= vl_q;
+
+      // The recycled entry is written through a constant slice. A store at a
+      // variable offset comes back from Yosys as a select with a negative
+      // base, which Verilator evaluates wrongly in netlist simulation.
+      for (entry = 0; entry < 8; entry = entry + 1) begin
+        if (recycle && (victim_ctx == entry[2:0])) begin
+          entry_valid[entry]        <= 1'b1;
+          entry_vtype[8*entry +: 8] <= vtype_q;
+          entry_vl[9*entry +: 9]    <= vl_q;
+        end
       end
     end
   end

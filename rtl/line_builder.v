@@ -186,6 +186,8 @@ module line_builder (
     end
   endgenerate
 
+  integer position;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       line_index  <= 3'd0;
@@ -200,9 +202,15 @@ module line_builder (
         too_long <= 1'b1;
       else
         line_index <= line_index + 3'd1;
-      if (store) begin
-        line_counts[4*line_index[1:0] +: 4] <= crk_line_count;
-        line_vset[line_index[1:0]]          <= crk_line_vset_end;
+
+      // Every field in this module is stored through a constant slice. Yosys
+      // writes a store at a variable offset back as a select with a negative
+      // base, which Verilator evaluates wrongly in netlist simulation.
+      for (position = 0; position < 4; position = position + 1) begin
+        if (store && (line_index[1:0] == position[1:0])) begin
+          line_counts[4*position +: 4] <= crk_line_count;
+          line_vset[position]          <= crk_line_vset_end;
+        end
       end
     end
   end
@@ -474,11 +482,16 @@ module line_builder (
   assign tag0_we     = (state == TAG_WRITE) && !head_bank;
   assign tag1_we     = (state == TAG_WRITE) && head_bank;
 
+  integer tag_word;
+
   // The write data are the word read in the cycle before with the head's
   // entry replaced, so no copy of the word is kept.
   always @(*) begin
     tag_wdata = head_bank ? tag1_rdata : tag0_rdata;
-    tag_wdata[64*line_way[1:0] +: 64] = head_entry;
+    for (tag_word = 0; tag_word < 4; tag_word = tag_word + 1) begin
+      if (line_way[1:0] == tag_word[1:0])
+        tag_wdata[64*tag_word +: 64] = head_entry;
+    end
   end
 
   // ==========================================================================
@@ -508,15 +521,20 @@ module line_builder (
   assign bld_link_we   = data_phase;
   assign bld_link_addr = bld_set;
 
+  integer link_way;
+
   always @(*) begin
     link_wdata = link_rdata;
-    link_wdata[32*line_way[2:0] +: 32] = link_entry0;
-    if (line_total > 3'd1)
-      link_wdata[32*line_way[5:3] +: 32] = link_entry1;
-    if (line_total > 3'd2)
-      link_wdata[32*line_way[8:6] +: 32] = link_entry2;
-    if (line_total > 3'd3)
-      link_wdata[32*line_way[11:9] +: 32] = link_entry3;
+    for (link_way = 0; link_way < 8; link_way = link_way + 1) begin
+      if (line_way[2:0] == link_way[2:0])
+        link_wdata[32*link_way +: 32] = link_entry0;
+      if (line_total > 3'd1 && line_way[5:3] == link_way[2:0])
+        link_wdata[32*link_way +: 32] = link_entry1;
+      if (line_total > 3'd2 && line_way[8:6] == link_way[2:0])
+        link_wdata[32*link_way +: 32] = link_entry2;
+      if (line_total > 3'd3 && line_way[11:9] == link_way[2:0])
+        link_wdata[32*link_way +: 32] = link_entry3;
+    end
   end
 
   // ==========================================================================
