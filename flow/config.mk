@@ -1,0 +1,95 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts design settings
+# ============================================================================
+
+export UOP_ROOT ?= $(realpath $(dir $(DESIGN_CONFIG))..)
+
+export DESIGN_NAME     = uop_cache
+export DESIGN_NICKNAME = uop_cache
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+UOP_RTL_LIST := $(shell python3 -c "import json; print(' '.join(json.load(open('$(UOP_ROOT)/design.json'))['files']))")
+
+export VERILOG_FILES ?= $(addprefix $(UOP_ROOT)/,$(UOP_RTL_LIST))
+export SDC_FILE       = $(UOP_ROOT)/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+UOP_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+
+export ADDITIONAL_LEFS = $(foreach macro,$(UOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(UOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The fakeram views are typical only and are read into both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The RTL carries immediate assertions with action blocks, which the slang
+# frontend reads and the native Verilog frontend rejects.
+export SYNTH_HDL_FRONTEND      = slang
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map and the default Yosys ABC pass give slow logic at this
+# size, so adders are left to ABC's delay script.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export UOP_UTILIZATION      = 45
+export UOP_REFILL_COLUMN_UM = 15
+export UOP_CHANNEL_UM       = 22
+export UOP_NORTH_BAND_UM    = 5.4
+export UOP_ROW_GAP_UM       = 10.8
+export UOP_MOUTH_UM         = 5.4
+
+export PRE_FLOORPLAN_TCL    = $(UOP_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(UOP_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(UOP_ROOT)/flow/macros.tcl
+export PDN_TCL              = $(UOP_ROOT)/flow/pdn.tcl
+
+export UOP_MACRO_HALO_UM = 2
+export MACRO_ROWS_HALO_X = $(UOP_MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y = $(UOP_MACRO_HALO_UM)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export PRE_IO_PLACEMENT_TCL  = $(UOP_ROOT)/flow/pins.tcl
+export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(UOP_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(UOP_ROOT)/flow/fence_adopt.tcl
+export POST_DETAIL_PLACE_TCL = $(UOP_ROOT)/flow/supply_connect.tcl
+
+# Repair puts repeaters of the refill run and of the macro nets over the
+# macros. Legalization may carry them up to half a macro's height to a row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+
+export UOP_SCAN_CHAINS    = 40
+export UOP_SCAN_MAX_FLOPS = 400

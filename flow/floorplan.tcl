@@ -1,0 +1,93 @@
+# ============================================================================
+# floorplan.tcl : die outline from the data row and area
+# ============================================================================
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# ----------------------------------------------------------------------------
+# Width from the data row
+# ----------------------------------------------------------------------------
+
+set data_master  [$db findMaster fakeram_256x128]
+set data_width   [microns [$data_master getWidth]]
+set data_height  [microns [$data_master getHeight]]
+set halo         $::env(UOP_MACRO_HALO_UM)
+
+set pair_width   [expr {2 * ($halo + $data_width) + $::env(UOP_CHANNEL_UM)}]
+set row_width    [expr {2 * $::env(UOP_REFILL_COLUMN_UM) + 4 * $pair_width}]
+
+# ----------------------------------------------------------------------------
+# Height from area
+# ----------------------------------------------------------------------------
+
+# The flow removes dead logic after this hook. Removing it first keeps it out
+# of the area.
+eliminate_dead_logic
+
+# Every flop becomes its scan twin after this stage, so the twin's area is
+# counted here to hold the utilization at its target once scan is in.
+set macro_area 0.0
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+set utilization [expr {$::env(UOP_UTILIZATION) / 100.0}]
+set area_height [expr {($macro_area + $cell_area) / $utilization / $row_width}]
+
+# A small netlist still needs room for both macro rows and a south band.
+set tag_height   [microns [[$db findMaster fakeram7_64x256] getHeight]]
+set south_band   20.0
+set stack_height [expr {$::env(UOP_NORTH_BAND_UM) + $data_height + $::env(UOP_ROW_GAP_UM) \
+                        + $tag_height + $south_band}]
+set core_height  [expr {max($area_height, $stack_height)}]
+
+# ----------------------------------------------------------------------------
+# Snap to sites and rows
+# ----------------------------------------------------------------------------
+
+foreach lib [$db getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width  [microns [$site getWidth]]
+set row_height  [microns [$site getHeight]]
+
+set core_width  [expr {ceil($row_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set margin      [expr {4 * $row_height}]
+
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+                        [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "floorplan: macros %.0f um2, cells with scan %.0f um2" $macro_area $cell_area]
+puts [format "floorplan: core %.3f x %.3f um (area height %.1f, stack height %.1f)" \
+        $core_width $core_height $area_height $stack_height]
+
+# ----------------------------------------------------------------------------
+# Repair at this stage
+# ----------------------------------------------------------------------------
+
+# Without wires the floorplan repair loops over thousands of endpoints for a
+# few picoseconds each. It is held to the worst 5% here and left to placement.
+set ::env(TNS_END_PERCENT) 5
