@@ -306,7 +306,10 @@ class Case:
         forms = forms or SINGLE_FORMS
         return self.block([self.rng.choice(forms) for _ in range(count)], set_index)
 
-    def fill_blocks(self):
+    def fill_blocks(self, heads_only=False):
+        if heads_only:
+            return [self.single_block(self.rng.randrange(1, 9), set_index)
+                    for set_index in range(64) for _ in range(8)]
         return [self.single_block(self.rng.randrange(9, 17), set_index)
                 for set_index in range(64) for _ in range(4)]
 
@@ -1225,7 +1228,7 @@ def run_reset_core():
     case.idle()
 
     case.section()
-    spread = case.fill_blocks()
+    spread = case.fill_blocks(heads_only=True)
     case.core_reset_on()
     case.wait(8)
     case.core_reset_off()

@@ -1274,7 +1274,9 @@ module uop_cache_tb;
       $display("BENCH FAIL no +test=NAME given");
       $finish;
     end
-    folder = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    folder = {folder, "/", test_name, "/"};
     for (int i = 0; i < 16; i++)
       params[i] = '0;
     for (int i = 0; i < MAX_SCRIPT; i++)
