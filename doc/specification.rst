@@ -175,10 +175,11 @@ Kind      Micro-ops    Fields of micro-op i
 ========= ============ =========================================================
 ONE       1            op = form, vd, vs1, vs2, imm from the instruction
 VSET      1            as ONE, and vset = 1
-VEC       n            r = i. vd + r, vs2 + r, vs1 + r only where the form
-                       groups vs1. reg = r
-WIDE      min(8, 2n)   k = i. vd + k, vs2 + (k >> 1), vs1 + (k >> 1) only
-                       where the form groups vs1. reg = k
+VEC       n            as ONE, with r = i. vd + r, vs2 + r, vs1 + r only
+                       where the form groups vs1. reg = r
+WIDE      min(8, 2n)   as ONE, with k = i. vd + k, vs2 + (k >> 1),
+                       vs1 + (k >> 1) only where the form groups vs1.
+                       reg = k
 LONG      n x len      r = i / len, j = i mod len. Template word
                        T = store[base + j]. vset, op and imm from T.
                        vd = T.vd + vd + r, vs1 = T.vs1 + vs1,
@@ -339,8 +340,9 @@ new pair.
 The fetch source may withdraw or change a request before it is taken, because
 the block samples ``fetch_addr`` only at a transfer.
 
-Each lookup gives exactly one outcome on ``dec_lookup_valid`` and
-``dec_lookup_hit``, in fetch order. Decode sends the instructions of exactly
+Each lookup gives at most one outcome on ``dec_lookup_valid`` and
+``dec_lookup_hit``, in fetch order, and every lookup that no redirect
+discards gives exactly one. Decode sends the instructions of exactly
 the blocks whose outcome is a miss, in the same order, and drops the
 instructions of blocks that hit. The outcome queue keeps every block in program
 order, a hit with its head and a miss with its pair. A lookup while the cache
@@ -421,8 +423,10 @@ made of one full line and one line of 4 micro-ops, whose lines alternate banks
 across block boundaries. This is the workload that defines the figure
 ``hit_uops_per_cycle``.
 
-Micro-ops reach rename in program order in slots 0 to n-1 of a group. The
-split of the stream into groups is otherwise free in the base revision.
+Micro-ops reach rename in program order in slots 0 to n-1 of a group. A group
+that holds any micro-op of a missed block is exactly one line of that block.
+The split of the hit stream into groups is otherwise free in the base
+revision.
 
 7.6 Misses
 ----------
@@ -468,7 +472,7 @@ Which ways are chosen does not change what rename sees.
 
 A flush clears every valid bit in one cycle. Every outcome-queue entry,
 including one written in the cycle of the flush, and the build in progress
-record that a flush has occurred, so every build of a block
+record that a flush has occurred, whatever its context, so every build of a block
 looked up before the flush is dropped at step 5 of section 7.7. A flush comes from a
 write of 1 to the control register's flush bit, from a template write, and from
 a context recycle (which clears only that context's lines). Chains held by the
@@ -522,7 +526,11 @@ while ``rp_req`` is high. A new request may rise only after ``rp_ack`` has
 fallen. Every access is idempotent, so an access repeated after a reset of
 either side is harmless. With rename ready an access takes at most 6 ``rp_clk``
 cycles plus 80 ``core_clk`` cycles, because a template access waits for the
-long form being expanded. After a write ``rp_rdata`` keeps its previous value. An
+long form being expanded. The time counts from the ``rp_clk`` edge at which
+``rp_req`` is sampled high to the edge at which ``rp_ack`` is sampled high.
+``rp_rdata`` changes only where ``rp_ack`` rises for a read, except that the
+first acknowledge after a read abandoned by ``rp_rst_n`` may load that read's
+data. An
 acknowledge already given stays high until ``rp_req`` falls, even across a
 core reset.
 
@@ -577,7 +585,9 @@ Address        Access Reset   Contents
 ============== ====== ======= ===========================================
 
 A template access waits while a long form is expanding, so every long form
-uses the templates from before or after a write, never a mixture. Lines built
+uses the templates from before or after a write, never a mixture. For a block
+looked up before ``rp_ack`` rises for the write, each long form may use either
+contents. A block looked up after it uses the new contents. Lines built
 across a template write are dropped, because the write flushes.
 
 10. Clocks and Resets
