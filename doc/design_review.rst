@@ -134,7 +134,45 @@ S6  A reset of one domain clears a     serious  The holding registers have no   
     returns wrong data.
 === ================================== ======== ================================ =======================
 
-4. Coverage
+4. Review of the Specification
+==============================
+
+Writing the interface document and the protocol models worked further cases
+through the specification. The faults they showed are listed below, each with
+the model run or testbench run that failed on the case before the fix.
+
+=== ================================== ======== ================================ =======================
+Id  Failing case                       Severity Fix (specification section)      Covered by
+=== ================================== ======== ================================ =======================
+D1  A core reset falls after the core  serious  The core serves no request for   rp_handshake,
+    acknowledged a read. The master             16 cycles after its reset,       reset_core, reset_rp
+    moves on, and the core repeats the          ``rp_rdata`` is a front-end
+    old read after its reset, so its            register loaded when ``rp_ack``
+    late acknowledge answers the next           rises, and an access whose
+    request with the old data.                  request fell while it waited is
+                                                not acknowledged (9.1).
+D2  A lookup that has read the valid   serious  Ways are chosen and chains       set_pipeline, replace
+    row in stage T but not yet written          evicted only while lookups are
+    its outcome entry holds no chain.           held and stages T and W are
+    The builder evicts that chain and           empty (7.7).
+    reuses its ways, and the lookup
+    streams the new block's lines.
+D3  A context recycle in the same      serious  The outcome entry written in the set_pipeline, contexts
+    cycle as a lookup's outcome write           cycle of a flush records it too
+    leaves that entry unmarked, and             (7.8).
+    its build is installed under the
+    recycled context.
+D4  The line builder takes the tag     serious  The builder takes the tag macros set_pipeline, SRAM
+    macros at an edge at which stage T          only at an edge at which the     assertions
+    reads them for a lookup.                    fetch register is empty (7.2).
+D5  After ``rp_rst_n`` the front end   serious  The front end loads no request   rp_handshake, reset_rp
+    loads a new request while an old            at the first two ``rp_clk``
+    acknowledge is still in the                 edges after its reset (9.1).
+    synchronizer, and takes it as the
+    new request's acknowledge.
+=== ================================== ======== ================================ =======================
+
+5. Coverage
 ===========
 
 A name in the last column refers to one of the following:
