@@ -433,10 +433,12 @@ revision.
 
 A miss waits at the head of the outcome queue until every older hit has left
 the stream. The cracker then takes the block's instructions from the decode
-queue, up to ``CRACK_WIDTH`` (4) a cycle, and emits its lines in order, one
+queue, up to ``CRACK_WIDTH`` a cycle, and emits its lines in order, one
 line a cycle at most. Each line is one group to rename. A long form expands one
 micro-op a cycle from the template store. On back-to-back misses of
-single-micro-op instructions the cracker takes 4 instructions a cycle.
+single-micro-op instructions the cracker takes ``CRACK_WIDTH`` instructions a
+cycle. ``CRACK_WIDTH`` is 2 in this implementation, set from the cell count
+(section 14).
 
 A hit behind a miss waits until the miss has been delivered and its install
 has ended or been dropped.
@@ -693,6 +695,25 @@ tag read, 41-bit compare, next pointer select          700 ps
 data read, 16:1 compaction select, slice register      500 ps
 refill stage one to stage two, 253 um, repeated        300 ps
 ====================================================== ==========
+
+The first full synthesis (run 01 in ``runs/``) counted the cells below. The
+width is set to the value that comes nearest the planned 47,000 cells, which
+is 2, and the planned size is corrected to about 56,000 cells. The valid array
+and the line builder are larger than planned, because every line has its own
+clock gate and the builder keeps a four-line buffer with its own read ports.
+
+================ ================== ==================
+Unit             CRACK_WIDTH 4      CRACK_WIDTH 2
+================ ================== ==================
+valid_array      12,892             12,892
+line_builder     9,049              9,049
+cracker          9,026              5,507
+decode_queue     8,989              5,276
+fetch_lookup     5,272              5,272
+xbar_slice x 4   12,330             12,348
+other units      5,338              5,338
+total            62,896             55,682
+================ ================== ==================
 
 Port budgets are 530 ps (fetch), 470 ps (decode), 640 ps (back end), 590 ps
 (rename), 470 ps (refill) and 2.5 ns (register port), each way, from the mean

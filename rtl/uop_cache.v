@@ -2,7 +2,7 @@
 // uop_cache.v : micro-op cache top level
 // ============================================================================
 module uop_cache #(
-  parameter CRACK_WIDTH = 4,
+  parameter CRACK_WIDTH = 2,
   parameter SCAN_CHAINS = 40
 ) (
   input  wire                   core_clk,
