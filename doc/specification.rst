@@ -467,7 +467,11 @@ The install runs in this order:
    flush has occurred since the block's lookup, a redirect has discarded the
    block, or the cache is disabled. In those cases the build is dropped.
 
-Which ways are chosen does not change what rename sees.
+Which ways are chosen does not change what rename sees. Hits are certain in
+one case, which verification relies on: a loop of n fetch blocks that are all
+cacheable, with no set holding more than four of their lines, hits on every
+lookup from its (n+1)th pass on, as long as no flush, recycle, redirect,
+template write or disable happens from the loop's first pass on.
 
 7.8 Flushes
 -----------
