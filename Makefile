@@ -1,0 +1,39 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of uop_cache
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/uop_cache.toml
+SIGNOFF_OUT    := build/signoff
+PYTHON         ?= python3
+
+.PHONY: all ci ci-signoff bench cases cases-check model help
+
+all: ci
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/uop_model.py --write tests/cases
+
+cases-check:
+	$(PYTHON) model/uop_model.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+
+ci: cases-check ci-signoff ci-flow
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+
+model:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+	$(MAKE) -C model/murphi
