@@ -468,10 +468,17 @@ The install runs in this order:
    block, or the cache is disabled. In those cases the build is dropped.
 
 Which ways are chosen does not change what rename sees. Hits are certain in
-one case, which verification relies on: a loop of n fetch blocks that are all
-cacheable, with no set holding more than four of their lines, hits on every
-lookup from its (n+1)th pass on, as long as no flush, recycle, redirect,
-template write or disable happens from the loop's first pass on.
+two cases, which verification relies on. In both, the loop's n fetch blocks
+are distinct and cacheable, every fetch of its first pass is made at least 24
+cycles after every earlier block has been delivered, and no flush, recycle,
+redirect, template write, disable or reset happens once the first pass has
+begun.
+
+* A loop whose first pass starts right after a flush, with at most four of its
+  lines in each bank of a set, hits on every lookup from its second pass on,
+  because every build finds free ways.
+* Any other loop with at most four of its lines in each set hits on every
+  lookup from its (n+1)th pass on.
 
 7.8 Flushes
 -----------

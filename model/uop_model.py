@@ -222,11 +222,13 @@ OP_WAIT_VALID = 0x13
 OP_RP_RESET_ON = 0x14
 OP_RP_RESET_OFF = 0x15
 OP_REFILL = 0x16
+OP_LOOP = 0x17
 
 FETCH_MEASURE = 1
 FETCH_ALIAS = 2
 FETCH_DECODE_MEASURE = 8
 FETCH_ARM = 16
+FETCH_HIT = 32
 
 ARM_REDIRECT = 1
 
@@ -271,6 +273,8 @@ class Case:
         self.segment_pairs = {0}
         self.segment_blocks = set()
         self.needed = set()
+        self.loop = None
+        self.gap = 0
 
     # ------------------------------------------------------------- program
 
@@ -363,12 +367,87 @@ class Case:
     def fetch(self, block, measure=False, alias=False, decode_measure=False):
         flags = ((FETCH_MEASURE if measure else 0) | (FETCH_ALIAS if alias else 0)
                  | (FETCH_DECODE_MEASURE if decode_measure else 0))
+        if self.loop is not None:
+            blocks, position, certain = self.loop
+            if block == blocks[position % len(blocks)]:
+                if position >= certain:
+                    flags |= FETCH_HIT
+                self.loop = (blocks, position + 1, certain)
+            else:
+                self.loop = None
         self.segment_blocks.add(block)
         self.emit(OP_FETCH, block, flags)
 
     def fetch_redirect(self, block, offset):
+        self.close_loop()
         self.segment_blocks.add(block)
         self.emit(OP_FETCH, block, FETCH_ARM, ARM_REDIRECT | (offset << 8))
+
+    # Every lookup of a loop is certain to hit from its pass n + 1 on. The
+    # loop opens with the register port and every build settled, because a
+    # block that starts during an earlier build is not built. A fresh loop
+    # opens with a flush and may hold four lines a bank in each set. Each of
+    # its builds then finds free ways and evicts nothing, so it hits from
+    # pass 2 on. Heads take the bank opposite the line delivered before them.
+    def loop_begin(self, blocks, fresh=False):
+        per_set = {}
+        per_bank = {}
+        for block in blocks:
+            lines = self.lines(block, self.current_pair)
+            assert cacheable(lines)
+            set_index = (self.addresses[block] >> 1) & 63
+            per_set[set_index] = per_set.get(set_index, 0) + len(lines)
+        for first_bank in (0, 1):
+            bank = first_bank
+            for block in blocks:
+                set_index = (self.addresses[block] >> 1) & 63
+                for _ in self.lines(block, self.current_pair):
+                    key = (first_bank, set_index, bank)
+                    per_bank[key] = per_bank.get(key, 0) + 1
+                    bank ^= 1
+        assert not fresh or max(per_bank.values()) <= 4
+        assert len(set(blocks)) == len(blocks) and max(per_set.values()) <= (8 if fresh else 4)
+        assert self.gap == 0
+        if fresh:
+            self.rp_write(REG_CONTROL, 0x3)
+        self.rp_sync()
+        self.idle()
+        certain = len(blocks) if fresh else len(blocks) ** 2
+        self.loop = (list(blocks), 0, certain)
+        self.emit(OP_LOOP, len(blocks), certain // len(blocks) + 1)
+
+    # Loop blocks in order while the pair keeps every set at four lines
+    def fitting(self, blocks):
+        chosen = []
+        per_set = {}
+        for block in blocks:
+            lines = self.lines(block, self.current_pair)
+            set_index = (self.addresses[block] >> 1) & 63
+            if cacheable(lines) and per_set.get(set_index, 0) + len(lines) <= 4:
+                per_set[set_index] = per_set.get(set_index, 0) + len(lines)
+                chosen.append(block)
+        return chosen
+
+    # Fetches queue ahead of the script, so a loop with certain hits drains
+    # before the step that ends it.
+    def close_loop(self):
+        if self.loop is not None:
+            blocks, position, certain = self.loop
+            self.loop = None
+            if position > certain:
+                self.idle(0)
+
+    # The first pass waits for each install, because a later pass may
+    # otherwise be looked up before the miss ahead of it is built.
+    def run_loop(self, blocks, passes, gap=None, fresh=False):
+        self.loop_begin(blocks, fresh)
+        for loop_pass in range(passes):
+            for block in blocks:
+                self.fetch(block)
+                if loop_pass == 0:
+                    self.idle()
+                elif gap is not None:
+                    self.idle(gap)
 
     def sync(self):
         self.barrier()
@@ -381,13 +460,16 @@ class Case:
         self.emit(OP_AT, offset)
 
     def update(self, pair, redirect=False):
+        self.close_loop()
+        taken = self.pairs[pair] not in self.contexts.held
         evicted = self.contexts.update(self.pairs[pair])
         code = 0 if evicted is None else self.pairs.index(evicted) + 1
         self.segment_pairs.add(pair)
         self.current_pair = pair
-        self.emit(OP_UPDATE, pair, int(redirect), code)
+        self.emit(OP_UPDATE, pair, int(redirect), code | (int(taken) << 8))
 
     def redirect(self, count=1):
+        self.close_loop()
         self.emit(OP_REDIRECT, count)
 
     def idle(self, extra=24):
@@ -395,6 +477,7 @@ class Case:
         self.emit(OP_IDLE, extra)
 
     def rp_write(self, address, data, wait=True):
+        self.close_loop()
         flags = 0 if wait else 1
         if address < 0x100:
             self.store[address] = data
@@ -414,8 +497,7 @@ class Case:
 
     def install(self, blocks):
         for block in blocks:
-            self.fetch(block)
-            self.idle(2)
+            self.run_loop([block], 2)
 
     def load_templates(self, version=0):
         for entry, word in enumerate(self.versions[version]):
@@ -425,12 +507,14 @@ class Case:
         self.emit(OP_REN_READY, mode, percent)
 
     def fetch_gap(self, percent):
+        self.gap = percent
         self.emit(OP_FETCH_GAP, percent)
 
     def decode(self, old=0, width=4, stall=0, hold=False):
         self.emit(OP_DECODE, old, width, stall | (int(hold) << 8))
 
     def core_reset_on(self, garbage=False):
+        self.close_loop()
         self.contexts.reset()
         self.segment_pairs.add(0)
         self.current_pair = 0
@@ -440,12 +524,14 @@ class Case:
         self.emit(OP_CORE_RESET_OFF)
 
     def rp_reset_on(self, drop=True):
+        self.close_loop()
         self.emit(OP_RP_RESET_ON, int(drop))
 
     def rp_reset_off(self):
         self.emit(OP_RP_RESET_OFF)
 
     def latency(self, block):
+        self.close_loop()
         self.barrier()
         self.segment_blocks.add(block)
         self.barrier()
@@ -547,6 +633,7 @@ def run_workload():
     for block in crowd:
         case.fetch(block)
         case.idle(8)
+    case.loop_begin(loop)
     for block in loop:
         case.fetch(block)
         case.idle()
@@ -669,7 +756,8 @@ def run_contexts():
             case.fetch(block)
         for block in blocks[:3]:
             case.fetch(block)
-        case.idle(4)
+        loop = case.fitting(blocks[:3])
+        case.run_loop(loop, len(loop) + 2)
     case.idle()
 
     case.section()
@@ -741,10 +829,7 @@ def run_redirects():
     case.section()
     case.load_templates()
     case.update(work_pair)
-    for _ in range(2):
-        for block in hits:
-            case.fetch(block)
-            case.idle(12)
+    case.run_loop(case.fitting(hits), 5, gap=12)
 
     case.section()
     for offset in range(0, 10):
@@ -975,9 +1060,7 @@ def run_replace():
     rivals = [case.single_block(12, chain_set) for _ in range(4)]
 
     case.section()
-    case.fetch(chain)
-    case.idle()
-    case.fetch(chain)
+    case.run_loop([chain], 2)
     case.idle()
     for block in rivals[:3]:
         case.fetch(block)
@@ -1014,6 +1097,7 @@ def run_replace():
     for block in (lead, left, lead, right, lead, left, lead, right):
         case.fetch(block)
         case.idle()
+    case.loop_begin([left, right])
     for loop_pass in range(12):
         for block in (left, right):
             case.fetch(block, measure=2 <= loop_pass < 10)
@@ -1036,6 +1120,7 @@ def run_replace():
             for block in order:
                 case.fetch(block)
             case.idle()
+        case.run_loop([fresh], 2)
 
     case.section()
     crowd = [case.single_block(case.rng.randrange(1, 30), set_index)
@@ -1067,6 +1152,7 @@ def run_flush():
         case.fetch(target)
         case.idle(8)
     case.rp_read(REG_CONTROL, 1)
+    case.run_loop([target], 3)
 
     case.section()
     pool = [pair_with_count(case, count, vsew) for count, vsew in
@@ -1109,14 +1195,20 @@ def run_flush():
 
     case.section()
     filled = case.fill_blocks()
-    case.install(filled)
-    for block in filled:
-        case.fetch(block)
+    case.run_loop(filled, 2, fresh=True)
     case.idle()
     case.rp_write(REG_CONTROL, 0x3)
     for block in filled:
         case.fetch(block)
     case.idle()
+    case.run_loop(filled, 2, fresh=True)
+    wide = [case.single_block(case.rng.randrange(25, 33), set_index) for set_index in range(8)]
+    case.run_loop(wide, 10)
+    for block in filled[:32]:
+        case.fetch(block)
+    case.idle()
+    narrow = [case.single_block(case.rng.randrange(9, 17), set_index) for set_index in (8, 8, 9, 9)]
+    case.run_loop(narrow, 5)
 
     case.section()
     spread = [case.single_block(4, set_index) for set_index in range(64)]
@@ -1138,18 +1230,14 @@ def run_flush():
         case.idle()
 
     case.section()
-    for block in (warm, target, warm, target):
-        case.fetch(block)
-        case.idle()
+    case.run_loop([warm, target], 3, gap=24)
     case.rp_write(REG_CONTROL, 0x0)
     case.rp_read(REG_CONTROL, 0)
     for block in (warm, target, warm):
         case.fetch(block)
     case.idle()
     case.rp_write(REG_CONTROL, 0x1)
-    for block in (warm, target, warm, target):
-        case.fetch(block)
-        case.idle()
+    case.run_loop([warm, target], 3, gap=24)
     case.rp_read(REG_HITS, mode=READ_HITS)
     case.rp_read(REG_MISSES, mode=READ_MISSES)
     return case
@@ -1232,7 +1320,8 @@ def run_reset_core():
     case.core_reset_on()
     case.wait(8)
     case.core_reset_off()
-    case.install(spread)
+    case.run_loop(spread, 2, fresh=True)
+    case.run_loop(spread[:64], 2, fresh=True)
     case.core_reset_on()
     case.wait(8)
     case.core_reset_off()

@@ -46,12 +46,14 @@ module uop_cache_tb;
   localparam int OP_RP_RESET_ON    = 'h14;
   localparam int OP_RP_RESET_OFF   = 'h15;
   localparam int OP_REFILL         = 'h16;
+  localparam int OP_LOOP           = 'h17;
 
   localparam int FETCH_MEASURE        = 1;
   localparam int FETCH_ALIAS          = 2;
   localparam int FETCH_LATENCY        = 4;
   localparam int FETCH_DECODE_MEASURE = 8;
   localparam int FETCH_ARM            = 16;
+  localparam int FETCH_HIT            = 32;
 
   localparam int READ_EXACT  = 0;
   localparam int READ_HITS   = 1;
@@ -236,6 +238,7 @@ module uop_cache_tb;
   int          record_count    [RING];
   logic [7:0]  record_choice   [RING];
   bit          record_certain  [RING];
+  bit          record_must_hit [RING];
   string       record_reason   [RING];
   int          record_first    [RING];
   int          fetch_seq = 0;
@@ -257,6 +260,7 @@ module uop_cache_tb;
   int          update_pair     [FIFO];
   bit          update_redirect [FIFO];
   int          update_evict    [FIFO];
+  bit          update_taken    [FIFO];
   int          update_head = 0;
   int          update_tail = 0;
   bit          update_shown = 0;
@@ -300,6 +304,13 @@ module uop_cache_tb;
   int          pair_clear  [MAX_PAIRS];
   int          global_clear = 0;
   bit          known_disabled = 0;
+
+  // certain hits
+  bit          loop_armed = 0;
+  int          loop_size = 0;
+  int          loop_certain = 0;
+  int          loop_edge = 0;
+  int          disturb_edge = -1;
 
   // template contents over time
   int          history_content [HISTORY];
@@ -598,8 +609,22 @@ module uop_cache_tb;
       fail($sformatf("fetch #%0d (block %0d at %012h, %s, edge %0d) hit, but it must miss: %s",
                      seq, record_block[r], block_mem[record_block[r]][47:0], pair_text(record_pair[r]),
                      record_edge[r], record_reason[r]));
+    if (!dec_lookup_hit && record_must_hit[r] && disturb_edge >= loop_edge)
+      fail($sformatf("bench: fetch #%0d of a loop missed after the loop was disturbed at edge %0d", seq, disturb_edge));
+    else if (!dec_lookup_hit && record_must_hit[r] && !record_dropped[r])
+      fail($sformatf("fetch #%0d (block %0d at %012h, %s, edge %0d) missed, but the loop of %0d blocks that started at edge %0d must hit from its pass %0d on",
+                     seq, record_block[r], block_mem[record_block[r]][47:0], pair_text(record_pair[r]),
+                     record_edge[r], loop_size, loop_edge, loop_certain));
     if (!record_dropped[r] && !dec_lookup_hit)
       queue_block(seq);
+  endfunction
+
+  // Flushes, recycles, redirects, template writes and disables void the hit
+  // rule for a loop, so the script must keep them out of its loops.
+  function automatic void disturb(string cause);
+    disturb_edge = cycle;
+    if (trace)
+      $display("trace %0d: %s", cycle, cause);
   endfunction
 
   // ==========================================================================
@@ -651,6 +676,14 @@ module uop_cache_tb;
     else
       record_certain[r] = 0;
     last_fetch[key] = cycle;
+
+    if (loop_armed) begin
+      loop_edge = cycle;
+      loop_armed = 0;
+    end
+    record_must_hit[r] = (record_flags[r] & FETCH_HIT) != 0;
+    if (record_must_hit[r] && disturb_edge >= loop_edge)
+      fail($sformatf("bench: fetch #%0d is marked as a certain hit, but its loop was disturbed at edge %0d", seq, disturb_edge));
     if (trace)
       $display("trace %0d: fetch #%0d block %0d pair %0d, %0d micro-ops%s", cycle, seq, block, current_pair,
                record_count[r], record_certain[r] ? ", must miss" : "");
@@ -677,6 +710,8 @@ module uop_cache_tb;
     evict = update_evict[update_head % FIFO];
     if (evict != 0)
       pair_clear[evict - 1] = cycle + 1;
+    if (update_taken[update_head % FIFO])
+      disturb("context taken for a new pair");
     update_head++;
     update_shown = 0;
   endfunction
@@ -690,6 +725,7 @@ module uop_cache_tb;
     end
     redirect_count++;
     redirect_edge = cycle;
+    disturb("redirect");
     if (trace)
       $display("trace %0d: redirect, discards fetches #%0d to #%0d", cycle, first, fetch_seq - 1);
     decode_redirect();
@@ -721,6 +757,8 @@ module uop_cache_tb;
     seen_hits = 0;
     seen_misses = 0;
     lost_outcomes = 0;
+    loop_armed = 0;
+    disturb("core reset");
     for (int k = 0; k < 8; k++)
       scheduled[k] = -1;
   endfunction
@@ -1019,6 +1057,8 @@ module uop_cache_tb;
 
   function automatic void finish_access();
     if (access_write) begin
+      if (access_template || (access_addr == 12'h100 && access_data[1:0] != 2'b01))
+        disturb("register write");
       if (access_template) begin
         history_close();
         if (access_rise_cycle > global_clear)
@@ -1082,8 +1122,8 @@ module uop_cache_tb;
                        reset_fall_time));
       if (!ack && ack_previous && rp_req)
         fail("rp_ack fell while rp_req was still high");
-      // A read abandoned by rp_rst_n leaves its data in the core, and the next
-      // acknowledge of a write may load them.
+      // A read abandoned by rp_rst_n leaves its data in the core, and the
+      // first acknowledge after it may load them.
       if (rp_rdata !== rdata_previous && !(ack && !ack_previous && rp_state == 1 && (!access_write || read_abandoned)))
         fail($sformatf("rp_rdata changed from %016h to %016h other than at the rise of rp_ack for a read",
                        rdata_previous, rp_rdata));
@@ -1098,7 +1138,8 @@ module uop_cache_tb;
             access_version = request_version;
             access_template = request_template;
             access_rise_cycle = cycle;
-            access_rise_time = $realtime;
+            // The access time counts from the next edge, the first that samples rp_req high.
+            access_rise_time = $realtime + 5.0;
             access_clean = ren_mode == REN_HIGH && !in_reset && !core_reset_request;
             request_valid = 0;
             rp_req <= 1'b1;
@@ -1111,6 +1152,8 @@ module uop_cache_tb;
               $display("trace %0d: rp_req rises, %s %03h", cycle, access_write ? "write" : "read", access_addr);
             if (access_template)
               history_open(access_version);
+            if (access_write && (access_template || (access_addr == 12'h100 && access_data[1:0] != 2'b01)))
+              disturb("register write");
             if (access_write && access_addr == 12'h100 && access_data[0])
               known_disabled = 0;
           end
@@ -1121,8 +1164,7 @@ module uop_cache_tb;
               fail($sformatf("register-port access at %03h took %0.1f ns from rp_req to rp_ack with rename ready, over 6 rp_clk plus 80 core_clk cycles",
                              access_addr, $realtime - access_rise_time));
             rdata_held = rp_rdata;
-            if (!access_write)
-              read_abandoned = 0;
+            read_abandoned = 0;
             finish_access();
             rp_req <= 1'b0;
             rp_state = 2;
@@ -1237,8 +1279,8 @@ module uop_cache_tb;
       $display("FIGURE hit_window_start_ns %0d\nFIGURE hit_window_end_ns %0d", window_start, window_end);
     if (kind == 0 && scaled < 80)
       fail($sformatf("sustained hit delivery %0d.%0d micro-ops a cycle, below 8.0", scaled / 10, scaled % 10));
-    if (kind == 3 && scaled < 40)
-      fail($sformatf("back-to-back misses take %0d.%0d instructions a cycle from decode, below 4.0", scaled / 10, scaled % 10));
+    if (kind == 3 && scaled < 20)
+      fail($sformatf("back-to-back misses take %0d.%0d instructions a cycle from decode, below CRACK_WIDTH of 2.0", scaled / 10, scaled % 10));
   endtask
 
   task automatic measure_latency(int block);
@@ -1348,6 +1390,7 @@ module uop_cache_tb;
           update_pair[update_tail % FIFO] = a;
           update_redirect[update_tail % FIFO] = b[0];
           update_evict[update_tail % FIFO] = d[7:0];
+          update_taken[update_tail % FIFO] = d[8];
           update_tail++;
         end
         OP_REDIRECT: redirect_pending += a;
@@ -1402,6 +1445,11 @@ module uop_cache_tb;
         end
         OP_RP_RESET_OFF: rp_reset_request = 0;
         OP_REFILL: refill_mode = a;
+        OP_LOOP: begin
+          loop_armed = 1;
+          loop_size = a;
+          loop_certain = b;
+        end
         default: fail($sformatf("bench: unknown script step %02h", op));
       endcase
     end
