@@ -503,7 +503,7 @@ only with a credit, and ``dec_credit`` returns 0 to 4 credits a cycle as slots
 leave the queue. Decode holds no credits after reset. The block returns all 24
 in the six cycles after ``core_rst_n`` is released, 4 a cycle. With r the
 first edge at which ``core_rst_n`` is sampled high, decode samples
-``dec_credit`` as 0 at edge r and as 4 at edges r+1 to r+6. Decode's credit
+``dec_credit`` as 0 at edges r and r+1 and as 4 at edges r+2 to r+7. Decode's credit
 loop is five cycles when decode registers its credits, so 24 slots keep 4
 instructions a cycle flowing.
 
@@ -649,6 +649,15 @@ rp_rst_n          Clears the front end's request and ``rp_ack``. An access
 The address, write-data and read-data holding registers of the register port
 have no reset, so a reset of one side never changes data that the other side
 may be sampling. The refill stages have no reset.
+
+``core_rst_n`` is registered at its pin, because it reaches every core flop,
+so the core logic enters and leaves reset one cycle after the port. With e the
+first edge at which ``core_rst_n`` is sampled low, a transfer at edge e or
+e+1 may still be taken and is then discarded by the reset, and from edge e+2
+until the reset ends no core port is ready and ``ren_valid`` is low. With r the
+first edge at which it is sampled high, the core outputs leave their reset
+values at edge r+1 at the earliest, so decode and the other neighbours see them
+from edge r+2. ``rp_rst_n`` drives the front end's few registers directly.
 
 Each reset must be asserted for at least 8 cycles of its own clock with the
 clock running. The two resets may be asserted and released in any order.

@@ -197,12 +197,25 @@ module uop_cache #(
   wire [63:0]  tpl_done_rdata;
 
   // ==========================================================================
+  // Core reset register
+  // ==========================================================================
+
+  // core_rst_n reaches every core flop, so it is registered at its pin and the
+  // distribution gets a whole cycle. The logic enters and leaves reset one
+  // cycle after the port.
+  reg core_reset_n;
+
+  always @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  // ==========================================================================
   // Lookup and arrays
   // ==========================================================================
 
   fetch_lookup u_fetch_lookup (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_reset_n),
     .fetch_valid      (fetch_valid),
     .fetch_addr       (fetch_addr),
     .fetch_ready      (fetch_ready),
@@ -249,7 +262,7 @@ module uop_cache #(
 
   valid_array u_valid_array (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .rd_set        (va_rd_set),
     .rd_row        (va_rd_row),
@@ -268,7 +281,7 @@ module uop_cache #(
 
   context_table u_context_table (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .be_vset_valid (be_vset_valid),
     .be_vtype      (be_vtype),
     .be_vl         (be_vl),
@@ -288,7 +301,7 @@ module uop_cache #(
   // check, which the builder applies at install.
   line_builder u_line_builder (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .redirect           (redirect),
     .cache_enable       (cache_enable),
@@ -484,7 +497,7 @@ module uop_cache #(
 
   stream_ctrl u_stream_ctrl (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .redirect           (redirect),
     .oq_valid           (oq_valid),
     .oq_hit             (oq_hit),
@@ -618,7 +631,7 @@ module uop_cache #(
 
   deliver u_deliver (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .redirect         (redirect),
     .group_valid      (group_valid),
@@ -646,7 +659,7 @@ module uop_cache #(
     .CRACK_WIDTH (CRACK_WIDTH)
   ) u_decode_queue (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .redirect        (redirect),
     .dec_valid       (dec_valid),
@@ -661,7 +674,7 @@ module uop_cache #(
     .CRACK_WIDTH (CRACK_WIDTH)
   ) u_cracker (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .redirect           (redirect),
     .blk_start          (blk_start),
     .blk_vtype          (blk_vtype),
@@ -707,7 +720,7 @@ module uop_cache #(
     .rp_clk         (rp_clk),
     .rp_rst_n       (rp_rst_n),
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .scan_en        (scan_en),
     .rp_req         (rp_req),
     .rp_write       (rp_write),
