@@ -792,8 +792,8 @@ module uop_cache_tb;
     returned = dec_credit;
     if (returned > 4)
       fail($sformatf("dec_credit %0d is over 4", returned));
-    if (cycle - release_edge >= 1 && cycle - release_edge <= 6 && returned != 4)
-      fail($sformatf("dec_credit %0d at edge %0d after core reset release, expected 4 in each of the six cycles",
+    if (cycle - release_edge >= 2 && cycle - release_edge <= 7 && returned != 4)
+      fail($sformatf("dec_credit %0d at edge %0d after core reset release, expected 4 at edges 2 to 7",
                      returned, cycle - release_edge));
     credits += returned;
     if (returned != 0)
@@ -996,7 +996,7 @@ module uop_cache_tb;
         reset_start_edge = cycle;
         in_reset = 1;
         clear_core_side();
-      end else begin
+      end else if (cycle - reset_start_edge >= 2) begin
         check_reset_outputs();
       end
     end else if (in_reset) begin
@@ -1009,6 +1009,13 @@ module uop_cache_tb;
       global_clear = cycle;
       known_disabled = 0;
       check_reset_outputs();
+    end else if (cycle == release_edge + 1) begin
+      // The core runs from this edge on, but its outputs still hold their
+      // reset values. A redirect here is taken.
+      check_reset_outputs();
+      if (be_redirect)
+        take_redirect();
+      purge();
     end else begin
       core_edge();
     end
@@ -1052,7 +1059,7 @@ module uop_cache_tb;
   endfunction
 
   function automatic bit core_reset_recent();
-    return core_rst_n == 1'b0 || core_reset_request || $realtime - reset_rise_time < 30.0;
+    return core_rst_n == 1'b0 || core_reset_request || $realtime - reset_rise_time < 30.0 + period_ns;
   endfunction
 
   function automatic void finish_access();
@@ -1116,8 +1123,9 @@ module uop_cache_tb;
 
       // An acknowledge raised before a core reset may still arrive, so only a
       // rise after four rp_clk periods of core reset (synchronizer, output
-      // register and the core edge that applies the reset) is a fault.
-      if (ack && !ack_previous && core_reset_covers($realtime - 22.0, $realtime - 4.0))
+      // register and the core edge that applies the reset) is a fault. The
+      // window is one core_clk later because core_rst_n is registered.
+      if (ack && !ack_previous && core_reset_covers($realtime - 22.0 - period_ns, $realtime - 4.0 - period_ns))
         fail($sformatf("rp_ack rose although core_rst_n has been low since %0t, longer than the synchronizer delay",
                        reset_fall_time));
       if (!ack && ack_previous && rp_req)
