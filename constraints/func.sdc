@@ -18,8 +18,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # scan_en is static in this mode and is timed in the shift mode. Sign-off
 # holds it low. The flow leaves it free, so that hold repair also covers the
-# shift paths, and cuts its own paths instead of timing a 14,000-pin net to
-# every scan flop and clock gate within a core_clk cycle.
+# shift paths, and cuts its own paths instead of timing its net of some
+# 13,500 scan flop and clock gate pins within a core_clk cycle.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -28,8 +28,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's default via arrays break the cut spacing of V5 to V8. A pitch of
-# 78 nm meets V6 and V7, and 114 nm meets V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# 78 nm meets V6 and V7, and 114 nm meets V8. The M5 to M8 stacks are held to
+# two rows of cuts, because a stack as tall as the M8 strap leaves its M6
+# pads across every horizontal M6 track under the strap.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------

@@ -66,28 +66,27 @@ foreach inst [$block getInsts] {
 # Chain order
 # ----------------------------------------------------------------------------
 
+# Flops sorted along x (axis 0) or y (axis 1).
+proc sorted_by {axis flops {direction -increasing}} {
+  return [lsort $direction -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] $flops]
+}
+
 # Chains 0 to 38 take core_clk flops in vertical strips from west to east.
 # Each chain climbs the west half of its strip and comes down the east half,
 # so both of its ends lie near its pins on the south edge.
 proc strip_order {flops} {
-  set by_x [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-  }}} $flops]
+  set by_x [sorted_by 0 $flops]
   set half [expr {[llength $by_x] / 2}]
-  set up   [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-  }}} [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -decreasing -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-  }}} [lrange $by_x $half end]]
+  set up   [sorted_by 1 [lrange $by_x 0 [expr {$half - 1}]]]
+  set down [sorted_by 1 [lrange $by_x $half end] -decreasing]
   return [concat $up $down]
 }
 
 set core_chains [expr {$chains - 1}]
 set per_chain   [expr {int(ceil([llength $domain(core_clk)] / double($core_chains)))}]
-set by_x [lsort -command {apply {{a b} {
-  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-}}} $domain(core_clk)]
+set by_x        [sorted_by 0 $domain(core_clk)]
 
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $per_chain}]
@@ -117,6 +116,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Stitch
 # ----------------------------------------------------------------------------
 
+# SDFH has only QN, so every stage of a chain inverts the shifted data.
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops $order($chain)
 
