@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/uop_cache.toml
 SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
-.PHONY: all ci ci-signoff bench cases cases-check model help
+.PHONY: all ci ci-signoff bench cases cases-check model picture
 
 all: ci
 
@@ -37,3 +37,11 @@ ci: cases-check ci-signoff ci-flow
 model:
 	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model/murphi
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+picture: $(FLOW_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$(CURDIR)/runs/placement.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl

@@ -80,7 +80,7 @@ R8  Two 15 um refill columns, eight    serious  Width from the data row (about  
     um with 2 um halos. A flop cannot           refill bit is repeated in the
     drive the 253 um refill run within          channels (13, 14).
     the slew limit.
-R9  Credits out, ``dec_valid``, port   minor    The queue has 24 slots (8.1).    misses (4.0), credits
+R9  Credits out, ``dec_valid``, port   minor    The queue has 24 slots (8.1).    misses (2.0), credits
     register, queue write and credit
     return take five cycles, so a
     16-slot queue holds decode to 3.2
@@ -187,6 +187,7 @@ A name in the last column refers to one of the following:
 
 A figure in parentheses is the one that the run must print, such as
 ``FIGURE hit_uops_per_cycle 8.0`` for workload and
-``FIGURE miss_insts_per_cycle 4.0`` for misses. The ECO B part of R6 and the
+``FIGURE miss_insts_per_cycle 2.0`` for misses at the chosen
+``CRACK_WIDTH`` of 2. The ECO B part of R6 and the
 group end of S4 belong to the eco_ab and eco_a revisions, and the base runs do
 not cover them.

@@ -94,7 +94,9 @@ Reset                 Clock      Clears
 
 Each reset acts on its own domain only. The two can be asserted and released
 in any order, alone or together. At power-up both must be asserted before the
-block is used.
+block is used. ``core_rst_n`` is registered at its pin, because it reaches
+every core flop, so the core follows it one cycle late. ``rp_rst_n`` drives
+the register-port front end directly.
 
 Decode and the back end must be reset by ``core_rst_n`` together with the
 block. Decode then holds no credits and owes no redirect marker, and the block

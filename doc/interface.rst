@@ -140,21 +140,22 @@ whether it is cracked or dropped, and a marker uses and returns a credit like
 an instruction.
 
 After ``core_rst_n`` is released the block returns all 24 credits, four at each
-of the six following edges. The table below shows a release at edge ``r``, the
-first edge at which ``core_rst_n`` is high.
+of six edges. The reset is registered at its pin, so the first credits come
+one edge later than the release alone would give. The table below shows a
+release at edge ``r``, the first edge at which ``core_rst_n`` is high.
 
 =============== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Edge            r-1   r     r+1   r+2   r+3   r+4   r+5   r+6   r+7
 =============== ===== ===== ===== ===== ===== ===== ===== ===== =====
 core_rst_n      0     1     1     1     1     1     1     1     1
-dec_credit      0     0     4     4     4     4     4     4     as used
+dec_credit      0     0     0     4     4     4     4     4     4
 =============== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 When decode registers its credits, the loop from a credit to the slot that
 uses it and back is five cycles, and 24 slots keep four instructions a cycle
-flowing. The cracker takes up to ``CRACK_WIDTH`` (4) instructions a cycle,
+flowing. The cracker takes up to ``CRACK_WIDTH`` (2) instructions a cycle,
 emits at most one line a cycle and expands a long form at one micro-op a cycle.
-On back-to-back misses of single-micro-op instructions it takes four
+On back-to-back misses of single-micro-op instructions it takes two
 instructions a cycle.
 
 5. Back End
@@ -307,13 +308,18 @@ All addresses are acknowledged, including unmapped ones. Each access is
 idempotent, so an access repeated after a reset of either side is harmless. A
 template access waits while a long form is expanding. With rename ready, an
 access takes at most 6 ``rp_clk`` cycles plus 80 ``core_clk`` cycles from the
-rise of ``rp_req`` to the rise of ``rp_ack``. After a write ``rp_rdata`` keeps
-its previous value.
+edge at which ``rp_req`` is sampled high to the edge at which ``rp_ack`` is
+sampled high. ``rp_rdata`` changes only where ``rp_ack`` rises for a read,
+except that the first acknowledge after a read abandoned by ``rp_rst_n`` may
+load that read's data.
 
-Each request carries a one-bit sequence tag inside the block, and the front end
-takes only the acknowledge of its current request. An access repeated after a
-core reset therefore never acknowledges a later request. The crossing relies on
-``core_clk`` being faster than ``rp_clk``, which holds in mode ``func``.
+After ``rp_rst_n`` the front end takes no request for two ``rp_clk`` edges.
+After ``core_rst_n`` the core serves no request for 16 ``core_clk`` cycles and
+then carries out a request that is still pending. An access whose request fell
+while the core waited for the template store is finished but not acknowledged.
+These rules keep a stale acknowledge from answering a later request. The
+crossing relies on ``core_clk`` being faster than ``rp_clk``, which holds in
+mode ``func``.
 
 7.2 Registers
 -------------
@@ -374,8 +380,15 @@ refill_out                 A     B
 Both resets are active low. Each is synchronous to its clock and acts on that
 domain only, and no port takes a transfer while the logic behind it is in
 reset. Each reset must be asserted for at least 8 cycles of its clock, with the
-clock running. The two resets may be asserted and released in any order. The
-effect of ``core_rst_n`` is listed below.
+clock running. The two resets may be asserted and released in any order.
+
+``core_rst_n`` is registered at its pin, so the core enters and leaves reset
+one cycle after the port. With ``e`` the first edge at which it is sampled
+low, a transfer at edge ``e`` or ``e+1`` may still be taken and is then
+discarded, and from edge ``e+2`` no core port is ready. With ``r`` the first
+edge at which it is sampled high, the core outputs can change from edge
+``r+1`` and are seen by the neighbours from edge ``r+2``. The effect of
+``core_rst_n`` is listed below.
 
 ================== ============================================================
 Item               During core reset and after its release

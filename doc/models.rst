@@ -220,6 +220,12 @@ out of scope. Chains of three and four lines, and with them the link macro
 reads, are not modelled. The cache enable bit, the outcome report to decode,
 ``core_rst_n`` and blocks longer than four lines are left out.
 
+The model keeps a miss at the queue head until its install has ended or been
+dropped. The RTL takes the miss off the queue when the cracker starts the block,
+and holds every younger hit out of the stream until the install has ended, so
+the order of installs and hits is the same. The model was not rerun with the
+RTL's order, so that difference is unchecked.
+
 A version with two ways in each bank (four a set) was run with four threads.
 It was stopped at the 300 s limit after 10.1 million states, with 0.41 million
 still queued and no error found, so the checked model has one way in each

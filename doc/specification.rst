@@ -1,6 +1,6 @@
-==========================================
+=============================================
 uop_cache: Micro-Op Cache Block Specification
-==========================================
+=============================================
 
 1. Overview
 ===========
