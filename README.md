@@ -85,3 +85,25 @@ signed off. Open items stand in `signoff/pending` and `tb/pending`.
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | the table of runs, run records and pictures |
+
+## Open items and known weaknesses
+
+The following are known and not yet closed:
+
+- The flow stops at placement: no clock tree, routing, extraction, GDS, IR drop
+  or decks yet, so no sign-off run of the whole command has been made.
+- Hold at FF is -9.1 ps on 49 endpoints before the clock tree (run 05).
+- The mutant check leaves three survivors: a stuck pin mask bit and a wrong
+  line index in the line builder's eviction mask, which only reduce spare
+  capacity, and a lost reset on one valid-array line's context field, which no
+  port shows because reset clears the valid bit itself.
+- The set-pipeline model keeps a miss at the head of the outcome queue until its
+  install ends. The RTL takes it off when the cracker starts the block; that
+  order was not model-checked. The checked model has one way in each bank.
+- The flow's make rules rebuild a stage when an input is newer, not when its
+  content changes, so a fresh checkout reruns every stage.
+- CI takes about 27 minutes on 15 cores, over the 20 minutes aimed at, most of
+  it in synthesis and placement.
+- The kit's Verilog models of fakeram_256x128 and fakeram_256x64 OR each write
+  into the old word. The sign-off command corrects them; any other simulation
+  of the RTL needs plain-write models.
