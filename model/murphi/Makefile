@@ -1,6 +1,5 @@
 # ============================================================================
-# Makefile
-# Build and run the Murphi models
+# Makefile : build and run the Murphi models
 # ============================================================================
 
 BUILD   ?= ../../build/murphi
