@@ -102,7 +102,7 @@ The following are known and not yet closed:
   order was not model-checked. The checked model has one way in each bank.
 - The flow's make rules rebuild a stage when an input is newer, not when its
   content changes, so a fresh checkout reruns every stage.
-- CI takes about 27 minutes on 15 cores, over the 20 minutes aimed at, most of
+- CI takes about 24 minutes on 15 cores, over the 20 minutes aimed at, most of
   it in synthesis and placement.
 - The kit's Verilog models of fakeram_256x128 and fakeram_256x64 OR each write
   into the old word. The sign-off command corrects them; any other simulation
