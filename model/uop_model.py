@@ -449,6 +449,15 @@ class Case:
                 elif gap is not None:
                     self.idle(gap)
 
+    # Blocks whose installs the script has worked out way by way are certain
+    # to hit on their next lookups, in this order. The check is armed like a
+    # loop's, so any flush, recycle, redirect, template write, disable or
+    # reset after it fails the run.
+    def expect_hits(self, blocks):
+        self.close_loop()
+        self.loop = (list(blocks), 0, 0)
+        self.emit(OP_LOOP, len(blocks), 1)
+
     def sync(self):
         self.barrier()
         self.emit(OP_SYNC)
@@ -1132,6 +1141,49 @@ def run_replace():
             case.idle(4)
     case.idle()
     case.fetch_gap(0)
+
+    # With the first head after a reset in bank 0, one-line chains at ways 0
+    # and 4 of set 30 put the next four-line chain at ways 1, 5, 2 and 6,
+    # which still record head way 1 after a flush. A fresh loop of two
+    # four-line chains then needs all eight ways of the set.
+    case.section()
+    stale_set = 30
+    case.core_reset_on()
+    case.wait(8)
+    case.core_reset_off()
+    for count in (case.rng.randrange(1, 9), case.rng.randrange(1, 9), case.rng.randrange(25, 33)):
+        case.fetch(case.single_block(count, stale_set))
+        case.idle()
+    full_set = [case.single_block(case.rng.randrange(25, 33), stale_set) for _ in range(2)]
+    case.run_loop(full_set, 2, fresh=True)
+
+    # With the first head after a reset in bank 0, and blocks in set 62
+    # turning the bank over, set 61 gets one-line chains at ways 0, 1, 2, 4
+    # and 6 and a two-line chain at ways 3 and 5, with way 7 free. The
+    # three-line newcomer heads in bank 1 and needs two ways there while the
+    # chains at ways 4 and 6 wait behind it in the outcome queue. Evicting
+    # the chain at ways 3 and 5 frees enough in every rotation, so the
+    # newcomer is installed. A first head in bank 1 mirrors every way.
+    case.section()
+    held_set = 61
+    turn_set = 62
+    case.core_reset_on()
+    case.wait(8)
+    case.core_reset_off()
+    lone = [case.single_block(case.rng.randrange(1, 9), held_set) for _ in range(5)]
+    turns = [case.single_block(case.rng.randrange(1, 9), turn_set) for _ in range(4)]
+    pair_chain = case.single_block(case.rng.randrange(9, 17), held_set)
+    newcomer = case.single_block(case.rng.randrange(17, 25), held_set)
+    for block in (lone[0], turns[0], lone[1], turns[1], lone[2], lone[3], pair_chain, turns[2],
+                  lone[4], turns[3]):
+        case.fetch(block)
+        case.idle()
+    for block in (newcomer, lone[3], lone[4]):
+        case.fetch(block)
+    case.idle()
+    case.expect_hits([newcomer])
+    case.fetch(newcomer)
+    case.idle()
     return case
 
 
@@ -1375,6 +1427,44 @@ def run_reset_core():
     for block in blocks * 2:
         case.fetch(block)
     case.rp_sync()
+    case.idle()
+
+    # With the first head after a reset in bank 0, a four-line chain headed
+    # at way 5 of set 52 puts its second line in way 1. After a second reset
+    # set 52 gets one-line chains at ways 4, 0 and 5, then a three-line and a
+    # one-line block, each built while the chain at way 5 waits in the
+    # outcome queue. The reset cleared the head way that way 1 recorded, so
+    # both builds find free ways and nothing is evicted. A first head in
+    # bank 1 mirrors every way.
+    case.section()
+    reset_set = 52
+    turn_set = 53
+    case.core_reset_on()
+    case.wait(8)
+    case.core_reset_off()
+    before = [case.single_block(case.rng.randrange(1, 9), turn_set),
+              case.single_block(case.rng.randrange(1, 9), reset_set),
+              case.single_block(case.rng.randrange(1, 9), reset_set),
+              case.single_block(case.rng.randrange(25, 33), reset_set)]
+    for block in before:
+        case.fetch(block)
+        case.idle()
+    case.core_reset_on()
+    case.wait(8)
+    case.core_reset_off()
+    after = [case.single_block(case.rng.randrange(1, 9), turn_set)]
+    after += [case.single_block(case.rng.randrange(1, 9), reset_set) for _ in range(3)]
+    for block in after:
+        case.fetch(block)
+        case.idle()
+    wide = case.single_block(case.rng.randrange(17, 25), reset_set)
+    narrow = case.single_block(case.rng.randrange(1, 9), reset_set)
+    for block in (wide, after[3], narrow, after[3]):
+        case.fetch(block)
+    case.idle()
+    case.expect_hits(after + [wide, narrow])
+    for block in after + [wide, narrow]:
+        case.fetch(block)
     case.idle()
     return case
 
