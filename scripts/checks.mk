@@ -1,0 +1,28 @@
+# ============================================================================
+# checks.mk : own checks of a placed or routed database
+# ============================================================================
+
+PYTHON      ?= python3
+CHECK_DB    ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_OUT   ?= $(CURDIR)/build/checks
+OPENROAD_RUN = openroad -threads 1 -no_init -no_splash -exit
+
+# Ceiling on the utilization (cells, taps and macros over the core), in
+# percent. The floorplan is sized for 45, and the clock tree, repair and the
+# ECOs add to that.
+CHECK_UTIL_MAX ?= 60
+
+.PHONY: own-checks check-scan check-vt check-util
+
+own-checks: check-scan check-vt check-util
+
+# CHECK_NETLIST simulates another netlist against the database's chains.
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --db $(CHECK_DB) --out $(CHECK_OUT)/scan \
+	  $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST))
+
+check-vt:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/vt_share.tcl
+
+check-util:
+	CHECK_DB=$(CHECK_DB) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) $(OPENROAD_RUN) scripts/utilization.tcl
