@@ -140,12 +140,14 @@ module rp_if (
     hold_wdata <= port_wdata;
   end
 
+  // A write acknowledge leaves rp_rdata alone. The core's read-data register
+  // has no reset, so after power-up it can differ from rp_rdata.
   wire        rdata_clk;
   reg  [63:0] core_rdata;
 
   clock_gate u_rdata_gate (
     .clk     (rp_clk),
-    .enable  (front_capture),
+    .enable  (front_capture && !hold_write),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
   );
