@@ -93,3 +93,33 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 export UOP_SCAN_CHAINS    = 40
 export UOP_SCAN_MAX_FLOPS = 400
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The flow clears SDC_FILE before this stage, and the repair hook reads the
+# SDC again once the tree is built.
+export UOP_SDC                = $(UOP_ROOT)/constraints/func.sdc
+export PRE_CTS_TCL            = $(UOP_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(UOP_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS    = 1
+
+# Leaf balancing (ps)
+export UOP_CLOCK_TARGET_PCT     = 99
+export UOP_CLOCK_TOLERANCE_PS   = 10
+export UOP_CLOCK_DELAY_STEP_PS  = 30
+export UOP_CLOCK_BALANCE_PASSES = 5
+export UOP_MACRO_CLOCK_LEAD_PS  = 40
+
+# Repair margins (ps)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# ----------------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(UOP_ROOT)/flow/grt_prepare.tcl
+export PRE_FINAL_REPORT_TCL = $(UOP_ROOT)/flow/final_prepare.tcl

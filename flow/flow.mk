@@ -25,12 +25,16 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place place-report ci-flow
+.PHONY: synth floorplan global_place place cts grt route final place-report ci-flow
 
 synth:        $(FLOW_RESULTS)/1_synth.odb
 floorplan:    $(FLOW_RESULTS)/2_floorplan.odb
 global_place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place:        $(FLOW_RESULTS)/3_place.odb
+cts:          $(FLOW_RESULTS)/4_cts.odb
+grt:          $(FLOW_RESULTS)/5_1_grt.odb
+route:        $(FLOW_RESULTS)/5_route.odb
+final:        $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/1_synth.odb: $(or $(FLOW_VERILOG),$(FLOW_RTL)) constraints/func.sdc flow/config.mk
 	$(ORFS) clean_synth
@@ -44,6 +48,22 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/pins.tcl 
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/fence_adopt.tcl flow/supply_connect.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+CTS_HOOKS = flow/cts_prepare.tcl flow/cts_balance.tcl flow/scan_reorder.tcl flow/cts_repair.tcl \
+            flow/legalize_wrap.tcl
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_prepare.tcl
+	$(ORFS) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_prepare.tcl
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/path_report.tcl RUN_LOG_NAME_STEM=3_path_report
