@@ -6,11 +6,14 @@ SIGNOFF_CONFIG := signoff/uop_cache.toml
 SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
-.PHONY: all ci ci-signoff bench cases cases-check model picture
+.PHONY: all ci ci-signoff bench cases cases-check model picture signoff
 
 all: ci
 
 include flow/flow.mk
+include flow/views.mk
+include scripts/checks.mk
+include scripts/four_state.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -26,9 +29,19 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
-ci: cases-check ci-signoff ci-flow
+ci: cases-check four-state ci-signoff ci-flow
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final database
+# ----------------------------------------------------------------------------
+
+# Every stage is rebuilt that is older than its inputs, from synthesis to GDS.
+# The own checks run first, because the command's verdict ends the recipe.
+signoff: final
+	$(MAKE) --no-print-directory four-state own-checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/uop_cache
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -7,6 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/uop_cache/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/uop_cache/base/6_final.odb"
+gds   = "build/flow/results/asap7/uop_cache/base/6_final.gds"
 
 # ---------------------------------------------------------------- macros
 [[macro]]
