@@ -662,6 +662,45 @@ from edge r+2. ``rp_rst_n`` drives the front end's few registers directly.
 Each reset must be asserted for at least 8 cycles of its own clock with the
 clock running. The two resets may be asserted and released in any order.
 
+10.3 Clock Tree
+---------------
+
+Port budgets count from the mean clock arrival at the registers, and sign-off
+holds every port register of ``core_clk`` to within 5% of the period (59 ps)
+of that mean at each corner. The tree is therefore built to put the port
+registers, which lie in every unit and in the refill columns, at the mean,
+and the rest of the registers close to them so that hold repair stays small.
+
+The tree builder makes the first tree with clock wires estimated on M5. It
+balances the 630 gated subtrees against the free registers only coarsely,
+and it leaves the refill columns about 100 ps after the median leaf. The
+flow then sets each leaf in turn, as listed below.
+
+=========================== ====================================================
+Step                        Action
+=========================== ====================================================
+Fakeram clocks              The macro clock pins are detached before the tree
+                            and each gets its own buffer afterwards. Every
+                            macro is clocked 40 ps ahead of the register
+                            target, which gives its 50 ps hold requirement
+                            room and helps the read paths.
+Late branches               Buffers that feed only leaves more than 10 ps after
+                            the target become SLVT.
+Target                      The 99th percentile of the leaf arrivals at SS.
+Delay above a gate          A clock gate whose leaves are all early gets their
+                            common delay ahead of its clock pin, so that the
+                            gating checks of ``ren_ready`` keep their time.
+Delay at a leaf             Every other early leaf gets delay buffers ahead of
+                            its driver, the delay per buffer measured in the
+                            pass before.
+Scan order                  Each chain keeps its flops and its last flop and is
+                            reordered along a depth-first walk of the tree, so
+                            that neighbours share most of their clock path.
+=========================== ====================================================
+
+The SDC is then read again, so that every port delay refers to the register
+nearest the new mean, and timing is repaired at both corners.
+
 11. Scan and Clock Gating
 =========================
 

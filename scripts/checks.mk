@@ -12,9 +12,9 @@ OPENROAD_RUN = openroad -threads 1 -no_init -no_splash -exit
 # ECOs add to that.
 CHECK_UTIL_MAX ?= 60
 
-.PHONY: own-checks check-scan check-vt check-util
+.PHONY: own-checks check-scan check-vt check-util check-clock
 
-own-checks: check-scan check-vt check-util
+own-checks: check-scan check-vt check-util check-clock
 
 # CHECK_NETLIST simulates another netlist against the database's chains.
 check-scan:
@@ -26,3 +26,11 @@ check-vt:
 
 check-util:
 	CHECK_DB=$(CHECK_DB) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) $(OPENROAD_RUN) scripts/utilization.tcl
+
+# Insertion delay and skew, each corner in a session of its own
+CLOCK_CORNERS ?= slow fast
+
+.PHONY: check-clock
+check-clock:
+	$(foreach corner,$(CLOCK_CORNERS),CHECK_DB=$(CHECK_DB) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(corner) CORNERS=$(corner) &&) true
