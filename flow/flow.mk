@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : implementation targets through placement
+# flow.mk : implementation targets from synthesis to GDS
 # ============================================================================
 
 FLOW_WORK    ?= $(CURDIR)/build/flow
@@ -20,6 +20,35 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+CTS_HOOKS       = flow/cts_prepare.tcl flow/cts_balance.tcl flow/scan_reorder.tcl flow/cts_repair.tcl \
+                  flow/legalize_wrap.tcl
+
+# ----------------------------------------------------------------------------
+# Inputs by content
+# ----------------------------------------------------------------------------
+
+# A checkout gives every file a new date. Each stage therefore depends on a
+# stamp that holds the digest of its sources and is rewritten only when the
+# digest changes, so a stage reruns when its inputs' content changes.
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+define content_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(or $(FLOW_VERILOG),$(patsubst $(CURDIR)/%,%,$(FLOW_RTL))) constraints/func.sdc flow/config.mk))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_HOOKS)))
+$(eval $(call content_stamp,global_place,flow/pins.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,place,flow/fence_adopt.tcl flow/supply_connect.tcl))
+$(eval $(call content_stamp,cts,$(CTS_HOOKS)))
+$(eval $(call content_stamp,grt,flow/grt_prepare.tcl))
+$(eval $(call content_stamp,final,flow/final_prepare.tcl))
+
+.PHONY: FORCE
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -36,32 +65,29 @@ grt:          $(FLOW_RESULTS)/5_1_grt.odb
 route:        $(FLOW_RESULTS)/5_route.odb
 final:        $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/1_synth.odb: $(or $(FLOW_VERILOG),$(FLOW_RTL)) constraints/func.sdc flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/pins.tcl flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/fence_adopt.tcl flow/supply_connect.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-CTS_HOOKS = flow/cts_prepare.tcl flow/cts_balance.tcl flow/scan_reorder.tcl flow/cts_repair.tcl \
-            flow/legalize_wrap.tcl
-
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_prepare.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_prepare.tcl
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
