@@ -44,7 +44,7 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_HOOKS)))
 $(eval $(call content_stamp,global_place,flow/pins.tcl flow/scan_stitch.tcl))
 $(eval $(call content_stamp,place,flow/fence_adopt.tcl flow/supply_connect.tcl))
 $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
-$(eval $(call content_stamp,grt,flow/grt_prepare.tcl))
+$(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 
 .PHONY: FORCE
