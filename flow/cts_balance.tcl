@@ -91,6 +91,24 @@ proc clock_root {net} {
   return ""
 }
 
+# The clock gate above a leaf, through buffers, or NULL
+proc leaf_gate {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return NULL
+    }
+    set net [[clock_input $inst] getNet]
+  }
+}
+
 # Register and macro clock pins of core_clk
 proc core_sinks {} {
   set sinks {}
@@ -114,10 +132,13 @@ proc core_sinks {} {
 # ----------------------------------------------------------------------------
 
 # Each fakeram gets a buffer of its own at its clock pin, fed from the net
-# above the nearest register leaf. The balancing passes then set its time.
+# above the nearest register leaf that no clock gate drives. The balancing
+# passes then set its time.
 set register_leaves {}
 foreach iterm [core_sinks] {
-  dict set register_leaves [[$iterm getNet] getName] [$iterm getNet]
+  if {[leaf_gate [$iterm getNet]] eq "NULL"} {
+    dict set register_leaves [[$iterm getNet] getName] [$iterm getNet]
+  }
 }
 
 foreach entry $::macro_clock_pins {
@@ -145,24 +166,6 @@ foreach entry $::macro_clock_pins {
   add_buffer $macro_cell clkmacro_$name $feed [list $iterm] [expr {$pin_x - 3 * $micron}] $pin_y
   puts [format "macro %-28s fed from %-34s %6.1f um" [[$iterm getInst] getName] [$feed getName] \
     [expr {$best_dist / double($micron)}]]
-}
-
-# The clock gate above a leaf, through buffers, or NULL
-proc leaf_gate {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    if {![is_buffer $inst]} {
-      return NULL
-    }
-    set net [[clock_input $inst] getNet]
-  }
 }
 
 # Late arrivals at each leaf net: {net {{time is_macro} ...}}

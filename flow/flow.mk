@@ -45,6 +45,7 @@ $(eval $(call content_stamp,global_place,flow/pins.tcl flow/scan_stitch.tcl))
 $(eval $(call content_stamp,place,flow/fence_adopt.tcl flow/supply_connect.tcl))
 $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
 $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
+$(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 
 .PHONY: FORCE
@@ -84,8 +85,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/eco.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish
