@@ -6,13 +6,21 @@
 # the net above the nearest register leaf, and near the data row that leaf
 # was a line builder slot behind its clock gate. Sign-off equivalence found
 # all 12 macro clock pins gated. This stage moves the feed of each such
-# buffer chain to the net above the nearest free register leaf and reroutes
-# the two nets. On a database whose feeds are free it changes nothing.
+# buffer chain to the free branch of the nearest free register leaf, at the
+# net whose arrival is nearest the old feed's, and reroutes the touched nets.
+# On a database whose feeds are free it changes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -97,9 +105,30 @@ foreach inst [$block getInsts] {
   if {$best eq "NULL"} {
     error "eco_macro_clock.tcl: no free register leaf"
   }
-  set free_feed [[[$best getInst] findITerm A] getNet]
+
+  # The net of the leaf's branch whose arrival is nearest the old feed's
+  set wanted    [late_arrival $input]
+  set free_feed NULL
+  set best_gap  1e12
+  set net       [[[$best getInst] findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set gap [expr {abs([late_arrival $driver] - $wanted)}]
+    if {$gap < $best_gap} {
+      set best_gap  $gap
+      set free_feed $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$free_feed eq "NULL"} {
+    error "eco_macro_clock.tcl: no buffered net above [[$best getInst] getName]"
+  }
   lappend moves [list $input $feed $free_feed]
-  puts [format "eco: %-28s %-24s from %s to %s" [$inst getName] [$top getName] [$feed getName] [$free_feed getName]]
+  puts [format "eco: %-28s %-24s from %s to %s, %.1f ps apart" [$inst getName] [$top getName] \
+    [$feed getName] [$free_feed getName] $best_gap]
 }
 
 if {[llength $moves] == 0} {
