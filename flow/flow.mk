@@ -12,12 +12,15 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
+# FLOW_ROUTE_ITERATIONS caps the detailed router's passes for a first,
+# dirty pass through sign-off. A release leaves it unset.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
+	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)") \
+	$(if $(FLOW_ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS))
 
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 CTS_HOOKS       = flow/cts_prepare.tcl flow/cts_balance.tcl flow/scan_reorder.tcl flow/cts_repair.tcl \
