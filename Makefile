@@ -55,6 +55,6 @@ model:
 # Layout picture
 # ----------------------------------------------------------------------------
 
-picture: $(FLOW_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$(CURDIR)/runs/placement.png \
+picture: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/runs/layout.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl

@@ -19,7 +19,11 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 03   CRACK_WIDTH 4, reset from pin  placement   -110.4    -136.5     --       --        --    --
 04   CRACK_WIDTH 2, reset from pin  placement   -188.5    -590.2     --       --        --    --
 05   reset registered, grid fixed   placement   +52.4     0.0        -9.1     0 (trial) --    26,073 um2, 45.7%
+06   stock tree, no repair          clock tree  -123.2    -6.2       -249.7   --        --    --
+06   leaf balancing, scan reorder   clock tree  -10.9     -0.032     +7.9     --        --    75,912 cells, 50.2%
+07   rp_if fix, full flow           global rt.  -5.1      -0.011     +6.1     0         --    75,912 cells, 50.2%
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
-The records of runs 01 and 02 and of runs 03 to 05 give the causes and fixes.
-Run 05 is the latest, at the commit that carries this table.
+The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree)
+and of run 07 (the pass toward routing) give the causes and fixes. Run 07 is
+the latest. Its detailed routing did not end, so no routed figure exists.
