@@ -131,9 +131,10 @@ proc core_sinks {} {
 # Macro clock buffers
 # ----------------------------------------------------------------------------
 
-# Each fakeram gets a buffer of its own at its clock pin, fed from the net
-# above the nearest register leaf that no clock gate drives. The balancing
+# Each fakeram gets a buffer of its own at its clock pin, fed from the branch
+# of the nearest register leaf that no clock gate drives. The balancing
 # passes then set its time.
+estimate_parasitics -placement
 set register_leaves {}
 foreach iterm [core_sinks] {
   if {[leaf_gate [$iterm getNet]] eq "NULL"} {
@@ -161,7 +162,17 @@ foreach entry $::macro_clock_pins {
   if {$best_net eq "NULL"} {
     error "cts_balance.tcl: no register leaf for [[$iterm getInst] getName]"
   }
-  set feed [[clock_input [[net_driver $best_net] getInst]] getNet]
+  # The feed is taken far enough up the free branch that the macro arrives
+  # ahead of its target and the passes below only add delay.
+  set wanted [expr {[late_arrival [net_driver $best_net]] - 2 * $macro_lead - 40.0}]
+  set feed   [[clock_input [[net_driver $best_net] getInst]] getNet]
+  while {1} {
+    set upper [net_driver $feed]
+    if {$upper eq "NULL" || ![is_buffer [$upper getInst]] || [late_arrival $upper] <= $wanted} {
+      break
+    }
+    set feed [[clock_input [$upper getInst]] getNet]
+  }
   set name [string map {/ _} [[$iterm getInst] getName]]
   add_buffer $macro_cell clkmacro_$name $feed [list $iterm] [expr {$pin_x - 3 * $micron}] $pin_y
   puts [format "macro %-28s fed from %-34s %6.1f um" [[$iterm getInst] getName] [$feed getName] \

@@ -21,7 +21,10 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Setup and hold repair
-repair_timing_helper
+# Hold repair needs about 14,000 buffers, mostly on the refill inputs and
+# the fakeram write data, which is over the resizer's default cap of 20% of
+# the instances (RSZ-0060).
+repair_timing_helper -max_buffer_percent 30
 
 # Legalize
 detailed_placement
