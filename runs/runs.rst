@@ -22,8 +22,10 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 06   stock tree, no repair          clock tree  -123.2    -6.2       -249.7   --        --    --
 06   leaf balancing, scan reorder   clock tree  -10.9     -0.032     +7.9     --        --    75,912 cells, 50.2%
 07   rp_if fix, full flow           global rt.  -5.1      -0.011     +6.1     0         --    75,912 cells, 50.2%
+08   free macro feeds, capped DRT   global rt.  -28.5     -0.276     +11.7    0         --    --
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
-The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree)
-and of run 07 (the pass toward routing) give the causes and fixes. Run 07 is
-the latest. Its detailed routing did not end, so no routed figure exists.
+The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
+of run 07 (the pass toward routing) and of run 08 (fixed macro feeds, capped
+router) give the causes and fixes. Run 08 is the latest. Its hold figure is
+the resizer's -3.3 ps against a 15 ps margin. No routed figure exists yet.

@@ -21,8 +21,9 @@ builder in the south band.
 
 The table gives each target of the specification against the latest measured
 figure and the run that measured it. The design is **not signed off**. The
-flow reaches GDS from `make final`, but run 07's detailed routing did not end
-in this pass, so no routed database, GDS or full sign-off run exists yet, and
+flow reaches GDS from `make final`, but no detailed routing has ended yet (run
+07's was stopped, and run 08's single capped pass was still running when this
+table was written), so no routed database, GDS or full sign-off run exists, and
 the ECO revisions do not exist yet. Slack figures come from the flow's own
 timing with estimated parasitics.
 
@@ -31,12 +32,12 @@ timing with estimated parasitics.
 | Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | bench, commit 01d34ce |
 | Hit latency, fetch to rename | at most 6 cycles | 6 | bench, commit 01d34ce |
 | Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | bench, commit 01d34ce |
-| Core clock 1.176 ns, setup at SS | WNS at least 0 | -5.1 ps (TNS -11 ps) at global route | run 07 |
-| Hold at FF | at least 0 | +6.1 ps at global route | run 07 |
-| Port registers from the mean arrival | 5% of the period (58.8 ps) | 26.0 ps SS, 55.9 ps FF (placement estimate) | run 06 |
-| Cell count | planned 47,000, bar 94,000 | 55,674 at synthesis, 75,912 after the tree and repair | run 07 |
-| Utilization | 45% at placement | 45.7% placed, 50.2% after the tree and repair | run 07 |
-| SLVT share | at most 28% of cells | 13.1% | run 07 |
+| Core clock 1.176 ns, setup at SS | WNS at least 0 | -28.5 ps (TNS -0.28 ns) at global route, on the `ren_ready` gating checks | run 08 |
+| Hold at FF | at least 0 | -3.3 ps against the resizer's 15 ps margin at global route | run 08 |
+| Port registers from the mean arrival | 5% of the period (58.8 ps) | 47.7 ps SS, 55.3 ps FF (placement estimate) | run 08, `make check-clock` |
+| Cell count | planned 47,000, bar 94,000 | 55,674 at synthesis, 80,682 after the tree and repair | run 08 |
+| Utilization | 45% at placement | 45.7% placed, 50.8% after the tree and repair | run 08 |
+| SLVT share | at most 28% of cells | 12.3% | run 08 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants, commit 01d34ce |
 | Line and branch coverage | 90% | 99.8% and 99.6% | signoff coverage, commit 01d34ce |
 | Equivalence, structure, crossings | clean | pass on the global-route netlist with the macro clock ECO | run 07, early sign-off |
@@ -48,10 +49,10 @@ are estimates. Runs are listed in `runs/runs.rst`.
 
 ### Measured area and outline
 
-After the clock tree and repair (run 07), the standard cells take 11,814 um2,
-the taps 213 um2 and the macros 16,606 um2 of the 57,047 um2 core
-(267.8 x 213.0 um), which is 50.2%. At 45% utilization the same cells and
-macros need a core of 267.8 x 237.6 um, which gives a die of 64,725 um2
+After the clock tree and repair (run 08, global route), the standard cells
+take 12,168 um2, the taps 213 um2 and the macros 16,606 um2 of the 57,047 um2
+core (267.8 x 213.0 um), which is 50.8%. At 45% utilization the same cells and
+macros need a core of 267.8 x 240.6 um, which gives a die of 65,519 um2
 (`make check-util`). That outline is the bound for `die_area_um2`.
 
 ## Using the repository
@@ -160,6 +161,12 @@ The following are known and not yet closed:
   44,380 violations and was stopped in its second. The cause, most likely the
   hold buffers packed into the refill columns or pin access at the data
   macros, was not traced.
+- The refill columns are too narrow for the hold buffers of the refill inputs:
+  after hold repair the west fence held 3,214 cells, legalization moved cells
+  by up to 60 um and hold fell from +15 ps to -79.5 ps before global routing
+  repaired it again (run 08).
+- Setup misses by 28.5 ps at global route on the slice clock-gate enables that
+  `ren_ready` drives (run 08).
 
 - The set-pipeline model keeps a miss at the head of the outcome queue until its
   install ends. The RTL takes it off when the cracker starts the block; that
