@@ -72,8 +72,11 @@ rtl         fail     87 registers differ, 4,492 unmatched, 746 without partner
 The RTL comparison matched no partner for 391 RTL registers (for example
 ``u_cracker.block_mix`` bits) and 355 netlist registers, and the registers
 fed by them could not be matched either. The netlist is proved equal to the
-synthesised one and passes every bench run, so the cause is most likely the
-register names that synthesis merges and renames. This was not confirmed.
+synthesised one and passes every bench run. The same check on the synthesised
+netlist alone (``-D stage=1_synth --only rtl``) fails the same way, with 146
+RTL registers and 125 netlist registers without a partner and 4,761 next
+states different, so the cause lies between the RTL and synthesis, most likely
+the register names that synthesis merges and renames. This was not confirmed.
 
 With the macro feeds moved, ``scripts/clock_report.tcl`` (placement estimate)
 gave the fakerams a mean of 636.3 ps at SS against 621.6 ps for the

@@ -152,11 +152,12 @@ a failing test. Coverage joins CI from this commit on.
 
 The following are known and not yet closed:
 
-- The sign-off command's RTL comparison fails on the global-route netlist:
-  746 registers find no partner and the registers fed by them cannot be
-  matched (run 07). Equivalence with the synthesised netlist and every gate
-  level bench run pass, so synthesis renaming is the likely cause, not yet
-  confirmed. Keeping flip-flop names through synthesis is the next step.
+- The sign-off command's RTL comparison fails on the global-route netlist
+  and on the synthesised netlist alike: registers find no partner and the
+  registers fed by them cannot be matched (run 07). Equivalence of the two
+  netlists and every gate-level bench run pass, so synthesis renaming is the
+  likely cause, not yet confirmed. Keeping flip-flop names through synthesis
+  is the next step.
 - Detailed routing of run 07 ended its first pass after 55 minutes with
   44,380 violations and was stopped in its second. The cause, most likely the
   hold buffers packed into the refill columns or pin access at the data
