@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/uop_cache.toml
 SIGNOFF_OUT    := build/signoff
 PYTHON         ?= python3
 
-.PHONY: all ci ci-signoff bench cases cases-check model picture signoff
+.PHONY: all ci ci-signoff bench cases cases-check model picture picture-units signoff
 
 all: ci
 
@@ -58,3 +58,11 @@ model:
 picture: $(FLOW_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/runs/layout.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# Placement by unit, with the macros named. PYTHON_EXE is a Python with the
+# klayout module.
+PICTURE_STAGE ?= 3_place
+
+picture-units: $(FLOW_RESULTS)/$(PICTURE_STAGE).odb
+	PICTURE_DB=$< PICTURE_BOXES=$(FLOW_WORK)/unit_boxes.txt openroad -no_init -exit scripts/unit_picture.tcl
+	$${PYTHON_EXE:-python3} scripts/unit_picture.py $(FLOW_WORK)/unit_boxes.txt $(CURDIR)/runs/placement_units.png

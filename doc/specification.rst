@@ -722,7 +722,9 @@ delayed by exactly two ``core_clk`` cycles, with no reset and no other logic.
 =============
 
 The core is a rectangle at 45% utilization, counting macros. Its width is set
-by the data row and its height by area.
+by the data row and its height by area. The area is the 26,048 um2 of cells,
+taps and macros that run 10 placed at RTL freeze, so the core is 301.8 x
+192.0 um and the die, with 1.08 um margins, 304.0 x 194.1 um (59,009 um2).
 
 The eight data macros form one row across the upper core as four facing pairs,
 one per 16-bit slice, with a 28 um channel in each pair that holds that
@@ -731,16 +733,50 @@ macros, four 28 um channels and 2 um halos, about 302 um. A 10.8 um band above
 the row takes the rename pins and their output buffers. The channels, the
 band and the refill columns were widened after run 08, whose detailed routing
 left most of its violations at the ends of 22 um channels, under a 5.4 um
-band, and whose west refill column of 15 um overflowed with hold delay cells. The tag, link and
-template macros form a second row below, with the link macro at the centre and
-the template macro nearest the cracker. The decode queue, cracker, context
-table and register-port unit sit in the south band under their pins.
+band, and whose west refill column of 15 um overflowed with hold delay cells.
+The tag, link and template macros form a second row below, with the link
+macro at the centre and the template macro nearest the cracker. The decode
+queue, cracker, context table and register-port unit sit in the south band
+under their pins.
+
+Fences keep each slice in its channel and the refill stages in their columns
+during global placement. They are removed before legalization, because the
+legalizer packs a whole fence against its corners once any one of its cells
+finds no site, which put run 10's slice logic at both ends of the channels.
 
 Pins are placed by interface: rename on the north edge in slice order over the
 channels; decode, fetch, back end, register port, clocks, resets and scan on
 the south edge; ``refill_in`` on the west edge and ``refill_out`` on the east
 edge at the height of the data row. Signals route on M1 to M7, and M8 and M9
 carry power.
+
+13.1 Slice Channel Routing
+--------------------------
+
+The table below counts the nets of slice 0 in run 10's placement against the
+tracks of its channel, which is 28 um wide between the macro edges and 84 um
+long. Vertical nets run along the channel on M3, M5 and M7, and the macro pins
+and the nets that cross the row run on M2, M4 and M6. The fakerams block M1
+to M4, so a net that crosses a macro uses M5 to M7.
+
+====================================== ========= =========================
+Nets                                   Count     Tracks
+====================================== ========= =========================
+``rd_out`` pins, both macros           256       762 M4 a macro edge, in
+                                                 the top 36.6 um
+``wd_in`` pins, both macros            256       762 M4 a macro edge, below
+Address, enable and clock pins         21        in the bottom 6 um
+Leaving north to the rename pins       315       777 M3, 583 M5, 437 M7
+Leaving south to the row gap           388       777 M3, 583 M5, 437 M7
+Crossing the pair, refill and repeat   269       1,312 M6 over each macro
+Inside the channel only                3,076     --
+====================================== ========= =========================
+
+Each mouth carries fewer than a quarter of the vertical tracks, and the macro
+pins take under a quarter of the M4 tracks at their edges, before the M5
+power straps (one 0.12 um strap every 5.4 um) are taken off. The channel is
+therefore limited by the density of its cells, not by its tracks, and the
+slice logic must spread along its full length.
 
 14. Budgets
 ===========

@@ -62,6 +62,10 @@ export SYNTH_SCRIPT = $(UOP_ROOT)/flow/synth.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline holds the utilization target over the cells, taps and macros
+# that run 10 placed at RTL freeze (26,048 um2). The width follows the data
+# row and the height that area.
+#
 # Run 08's detailed routing left most of its violations at both ends of the
 # slice channels and in the north band under the rename pins. The channels and
 # the north band are widened for them, and the refill columns for the hold
@@ -70,6 +74,7 @@ export SYNTH_SCRIPT = $(UOP_ROOT)/flow/synth.tcl
 # about 90% and packed the slices at the channel ends, so the mouths are
 # kept shallow.
 export UOP_UTILIZATION      = 45
+export UOP_FREEZE_AREA_UM2  = 26048
 export UOP_REFILL_COLUMN_UM = 20
 export UOP_CHANNEL_UM       = 28
 export UOP_NORTH_BAND_UM    = 10.8
@@ -94,12 +99,13 @@ export MAX_ROUTING_LAYER = M7
 
 # At 0.55 the south band packed to 87% in places after repair, which the
 # detailed router could not resolve (run 08), while the free area averaged
-# 30%. Cell padding is left out, because the slice fences are 86% full.
+# 30%. The fences guide global placement and are removed before
+# legalization.
 export PLACE_DENSITY = 0.45
 export PRE_IO_PLACEMENT_TCL  = $(UOP_ROOT)/flow/pins.tcl
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(UOP_ROOT)/flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL  = $(UOP_ROOT)/flow/fence_adopt.tcl
+export PRE_DETAIL_PLACE_TCL  = $(UOP_ROOT)/flow/fence_release.tcl
 export POST_DETAIL_PLACE_TCL = $(UOP_ROOT)/flow/supply_connect.tcl
 
 # Repair puts repeaters of the refill run and of the macro nets over the

@@ -1,16 +1,12 @@
 # ============================================================================
-# cts_prepare.tcl : clock wires, fences and macro clocks
+# cts_prepare.tcl : clock wires, legalization and macro clocks
 # ============================================================================
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5,
 # which has 19, so the estimate follows that layer.
 set_wire_rc -clock -layer M5
 
-# Fence adoption ahead of legalization
-# cts.tcl legalizes right after the tree is built, with no hook between, and
-# clock buffers join no group. The legalizer keeps every ungrouped cell out
-# of a region, even an inclusive one, and failed on 254 clock buffers in the
-# xbar slice and refill fences (DPL-0036).
+# Legalization reach
 source $::env(UOP_ROOT)/flow/legalize_wrap.tcl
 
 # Detach macro clock pins

@@ -91,7 +91,6 @@ for {set round 0} {$round < 6} {incr round} {
 puts "eco timing: $mended hold cells at endpoints that repair left"
 
 # Legalize the new and resized cells only
-# New cells inside a fence join its group first, as in the earlier stages.
 source $::env(UOP_ROOT)/flow/legalize_wrap.tcl
 set unchanged {}
 foreach inst [$block getInsts] {

@@ -25,30 +25,8 @@ set row_width    [expr {2 * $::env(UOP_REFILL_COLUMN_UM) + 4 * $pair_width}]
 # Height from area
 # ----------------------------------------------------------------------------
 
-# The flow removes dead logic after this hook. Removing it first keeps it out
-# of the area.
-eliminate_dead_logic
-
-# Every flop becomes its scan twin after this stage, so the twin's area is
-# counted here to hold the utilization at its target once scan is in.
-set macro_area 0.0
-set cell_area  0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-
 set utilization [expr {$::env(UOP_UTILIZATION) / 100.0}]
-set area_height [expr {($macro_area + $cell_area) / $utilization / $row_width}]
+set area_height [expr {$::env(UOP_FREEZE_AREA_UM2) / $utilization / $row_width}]
 
 # A small netlist still needs room for both macro rows and a south band.
 set tag_height   [microns [[$db findMaster fakeram7_64x256] getHeight]]
@@ -80,7 +58,6 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                         [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "floorplan: macros %.0f um2, cells with scan %.0f um2" $macro_area $cell_area]
 puts [format "floorplan: core %.3f x %.3f um (area height %.1f, stack height %.1f)" \
         $core_width $core_height $area_height $stack_height]
 

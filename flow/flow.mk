@@ -50,7 +50,7 @@ endef
 $(eval $(call content_stamp,synth,$(or $(FLOW_VERILOG),$(patsubst $(CURDIR)/%,%,$(FLOW_RTL))) constraints/func.sdc flow/config.mk flow/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_HOOKS)))
 $(eval $(call content_stamp,global_place,flow/pins.tcl flow/scan_stitch.tcl))
-$(eval $(call content_stamp,place,flow/fence_adopt.tcl flow/supply_connect.tcl))
+$(eval $(call content_stamp,place,flow/fence_release.tcl flow/supply_connect.tcl))
 $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
 $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
 $(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl))

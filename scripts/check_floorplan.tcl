@@ -207,29 +207,50 @@ for {set m 0} {$m < 4} {incr m} {
   }
 }
 
-foreach name {slice0 slice1 slice2 slice3 refill_west refill_east} {
-  set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    miss "no fence $name"
-    continue
-  }
-  set box [lindex [$region getBoundaries] 0]
-  set outside 0
+# Units in their places
+# The fences guide global placement and are gone once the design is
+# legalized, so each unit's logic is found by name. Repair buffers may sit
+# at the channel mouths and are not counted.
+proc unit_outside {pattern x1 y1 x2 y2 {masters .} {except ""}} {
   set members 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      set ibox [$inst getBBox]
-      if {[$ibox xMin] < [$box xMin] || [$ibox xMax] > [$box xMax] ||
-          [$ibox yMin] < [$box yMin] || [$ibox yMax] > [$box yMax]} {
-        incr outside
-      }
+  set outside 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match $pattern [$inst getName]] || [regexp {^(BUF|HB)} $master]
+        || ![regexp $masters $master] || ($except ne "" && [string match $except [$inst getName]])} {
+      continue
+    }
+    incr members
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] < $x1 - 0.001 || [microns [$box xMax]] > $x2 + 0.001 ||
+        [microns [$box yMin]] < $y1 - 0.001 || [microns [$box yMax]] > $y2 + 0.001} {
+      incr outside
     }
   }
+  return [list $members $outside]
+}
+
+set units {}
+for {set m 0} {$m < 4} {incr m} {
+  lappend units [list "slice $m" "u_xbar_slice$m/*" \
+                   [expr {$channel_left($m) + $halo}] [expr {$channel_left($m) + $channel - $halo}]]
+}
+lappend units [list "refill stage one" "u_refill_pipe/stage_one*" $core_x [expr {$core_x + $column}]]
+
+# Synthesis names the stage two flops after refill_out.
+lappend units [list "refill stage two" "u_refill_pipe/*" [expr {$core_r - $column}] $core_r \
+                 {^SDFH} "u_refill_pipe/stage_one*"]
+
+foreach unit $units {
+  lassign $unit name pattern x1 x2 masters except
+  if {$masters eq ""} {
+    set masters .
+  }
+  lassign [unit_outside $pattern $x1 $data_bottom $x2 $data_top $masters $except] members outside
   if {!$members || $outside} {
-    miss "fence $name: $members cells, $outside outside it"
+    miss "$name: $members cells, $outside outside its column"
   } else {
-    pass "fence $name holds its $members cells"
+    pass "$name holds its $members cells"
   }
 }
 

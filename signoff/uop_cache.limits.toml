@@ -96,3 +96,13 @@ min    = 8.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 6
+
+# ---------------------------------------------------------------- outline
+# The outline is a rectangle at 45% utilization (requirements section 5),
+# fixed at RTL freeze from the measured areas with the die margin of 2.2 um:
+# at least the placed cells, taps and macros (26,048 um2) at 45%, and at most
+# the final cells, taps and macros (28,503 um2) at 45%.
+[[goal]]
+figure = "die_area_um2"
+min    = 58900
+max    = 65000
