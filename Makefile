@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include scripts/four_state.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Tests

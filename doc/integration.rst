@@ -157,10 +157,15 @@ section 7.
 Address        Access Reset Register
 ============== ====== ===== ===============================================
 0x000 - 0x0FF  RW     --    Template store, 256 x 64 bits
-0x100          RW     0x1   Control (bit 0 enable, bit 1 flush)
+0x100          RW     0x1   Control (bit 0 enable, bit 1 flush, and in
+                            ``eco_ab`` bit 2 store bypass)
 0x102          RO     0     Hit count, 32 bits
 0x103          RO     0     Miss count, 32 bits
 ============== ====== ===== ===============================================
+
+In ``eco_ab`` every control write loads the store bypass from bit 2, so
+software that uses the bypass must write bit 2 as 1 with each flush or change
+of the enable bit. A core reset clears the bypass.
 
 8. Scan and Test Modes
 ======================

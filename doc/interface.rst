@@ -536,18 +536,134 @@ No. Requests                  Outcome
 =============
 
 Three revisions are built. Their differences at the ports are listed below.
+Everything not named here is as in the base revision, and the changes of
+``eco_a`` also hold in ``eco_ab``.
 
 ======== =====================================================================
 Revision Change at the ports
 ======== =====================================================================
-base     As described in this document.
+base     As described in sections 1 to 10.
 eco_a    A group ends after any micro-op that writes vtype or VL, and its
-         later slots are empty. The hit stream does not pair a first line whose
-         ``vset_end`` flag is set with a second line. Groups from the cracker
-         are unchanged, because a line already ends after such a micro-op.
-eco_ab   As eco_a, with bit 2 of the control register. While it is set, blocks
-         that contain an overflow store (a store of more than 8 micro-ops) are
-         not installed and are delivered from the cracker. Setting the bit
-         flushes the cache. The bit is checked at install, so a build begun
-         before it was set is dropped.
+         later slots are empty (section 11.1).
+eco_ab   As eco_a, with the store bypass in bit 2 of the control register.
+         While it is set, blocks that hold an overflow store are not installed
+         and are delivered from the cracker (section 11.2).
 ======== =====================================================================
+
+11.1 Groups in eco_a
+--------------------
+
+In ``eco_a`` a micro-op with ``vset`` set (bit 63) is always in the highest
+valid slot of its group, and the next micro-op in program order is in slot 0
+of the next group. The micro-ops, their order and their contents are those of
+the base revision, and none is lost or delivered twice. The rules of
+section 6.1 change as below.
+
+* A miss is delivered one line per group, as in the base revision, because a
+  line already ends after such a micro-op.
+* In a hit, a first line of a pair that ends with a vset micro-op is not paired
+  with a second line. The group is the rest of that line from the current
+  offset, and the next line opens the next group at its slot 0. This also
+  holds when the next line is the head of the next block, and when the line is
+  entered at an offset.
+* A second line that ends with a vset micro-op enters a group only whole, and
+  its vset micro-op is then the last of the group.
+* The output register and the skid buffer hold whole groups, so a rename stall
+  never splits or merges them. After a redirect or a core reset the rule holds
+  for every group offered.
+
+The split of the hit stream into groups is otherwise free, as in the base
+revision. The table below shows a block of three lines in alternate banks with
+no block after it. Line A holds 5 micro-ops and ends with a vsetvli, line B
+holds 8 and line C holds 3.
+
+===== ======================== ========================
+Group Base                     eco_a
+===== ======================== ========================
+1     A0 to A4, B0 to B2       A0 to A4
+2     B3 to B7, C0 to C2       B0 to B7
+3     --                       C0 to C2
+===== ======================== ========================
+
+The loop of section 6.1 holds no vset micro-op, and it delivers 8 micro-ops at
+each edge in every revision. The hit latency of section 3.1 is unchanged. A
+loop whose lines end with vset micro-ops can deliver fewer, because such a
+line cannot share a group with the next line.
+
+11.2 Store bypass in eco_ab
+---------------------------
+
+In ``eco_ab`` the control register holds the store bypass in bit 2. The
+fields are listed below.
+
+==== ====== ====== ===== =======================================================
+Bit  Name   Access Reset Function
+==== ====== ====== ===== =======================================================
+0    enable RW     1     As in the base revision.
+1    flush  W1     0     As in the base revision. Reads as 0.
+2    bypass RW     0     When 1, blocks that hold an overflow store are not
+                         installed.
+63:3 --     RO     0     Read as 0. Writes are ignored.
+==== ====== ====== ===== =======================================================
+
+An overflow store is a segment store (form 18) of n x (nf + 1) > 8 micro-ops,
+where n is the register count of the lookup's pair. Its position in its line
+does not matter. A block that holds one is not installed while the bit is set, so each of
+its lookups after the write that set the bit misses, and it is delivered from
+the cracker. Other blocks are cached as in ``eco_a``.
+
+Every write to the control register loads the bit from ``rp_wdata[2]``,
+whatever bits 0 and 1 are, so a flush or a disable that must keep the bypass
+writes bit 2 as 1. A read after a write of 0x7 returns 0x5. A write that sets
+the bit while it is 0 flushes the cache, as a write of 1 to bit 1 does, and a
+write that finds the bit set flushes only when its bit 1 is set. Clearing the
+bit is not a flush, so lines installed while it was set stay valid. A template
+write and a recycle keep the bit.
+
+The table below gives the outcome where a lookup or a reset meets a control
+write in ``eco_ab``. A fetch is before a write when it is taken before
+``rp_req`` rises, after it when it is taken after ``rp_ack`` rises, and
+during it otherwise. Rename receives the same micro-ops in every case, and
+only the outcomes, the counters and the groups differ.
+
+=== ========================= ==================================================
+No. Requests                  Outcome
+=== ========================= ==================================================
+20  A lookup before a write   As in ``eco_a``. A hit can still stream a block
+    that sets the bit         that holds an overflow store, and a chain that
+                              the lookup installs is cleared by the flush.
+21  A lookup during a write   The lookup sees the cache before or after the
+    that sets the bit         flush. A block that holds an overflow store can
+                              be installed before the flush and is then
+                              cleared, and it is not installed after the
+                              flush. Whether another block is installed is
+                              free.
+22  A lookup after a write    The cache is flushed. A block that holds an
+    that sets the bit         overflow store misses and is not installed.
+23  A lookup before or during A block that holds an overflow store is not
+    a write that clears the   installed when rename takes its last micro-op
+    bit                       before ``rp_req`` rises. Otherwise whether it is
+                              installed is free.
+24  A lookup after a write    Every block is cached as in ``eco_a``.
+    that clears the bit
+25  Two control writes close  A fetch follows row 22 or 24 for the last write
+    together                  whose ``rp_ack`` rose before it, and rows 20, 21
+                              or 23 for every later write. Where they differ,
+                              the later write governs.
+26  A core reset during or    The bit is 0 after the reset, and every block is
+    after a write that sets   cached as in ``eco_a``. If ``rp_req`` is still
+    the bit                   high from edge ``e`` to edge ``r+20``
+                              (section 9.1), the core carries the write out
+                              after the reset, and it sets the bit and flushes
+                              by edge ``r+20``. A fetch after edge ``r+20`` then
+                              follows row 22.
+27  A register-port reset     The write may or may not have changed the bit.
+    during a control write    Repeating a write that sets the bit and has
+                              taken effect does not flush again.
+=== ========================= ==================================================
+
+While the bit is set, a loop that meets the conditions for certain hits in
+section 7.7 of "uop_cache: Micro-Op Cache Block Specification", except that
+some of its blocks hold an overflow store, misses on every lookup of those
+blocks. Its other blocks hit as that section gives, with the write that set
+the bit counted as a flush.

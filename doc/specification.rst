@@ -223,8 +223,8 @@ Form Instruction        Kind  vs1 grouped   Long form base and length
 ==== ================== ===== ============= ================================
 
 An instruction has at most 64 micro-ops (form 17 or 18 with nf = 7 and n = 8).
-Forms 5, 7 and 18 are stores. A store whose micro-ops do not fit in one line
-(more than 8) is an overflow store.
+Forms 5, 7 and 18 are stores. A store of more than 8 micro-ops is an overflow
+store, whatever its position in its line.
 
 5.3 Template store
 ------------------
@@ -465,7 +465,9 @@ The install runs in this order:
    the head's tag entry by read-modify-write of its macro, with lookups held.
 5. The valid bits of all lines of the chain are set in one cycle, unless a
    flush has occurred since the block's lookup, a redirect has discarded the
-   block, or the cache is disabled. In those cases the build is dropped.
+   block, or the cache is disabled. In those cases the build is dropped. A
+   flush at the edge at which the valid bits would be set also drops the
+   build, so no valid bit is set at the edge of a flush.
 
 Which ways are chosen does not change what rename sees. Hits are certain in
 two cases, which verification relies on. In both, the loop's n fetch blocks
@@ -483,7 +485,8 @@ begun.
 7.8 Flushes
 -----------
 
-A flush clears every valid bit in one cycle. Every outcome-queue entry,
+A flush clears every valid bit in one cycle, and it takes priority over an
+install at the same edge. Every outcome-queue entry,
 including one written in the cycle of the flush, and the build in progress
 record that a flush has occurred, whatever its context, so every build of a block
 looked up before the flush is dropped at step 5 of section 7.7. A flush comes from a
@@ -571,8 +574,8 @@ These rules rely on ``core_clk`` being faster than ``rp_clk`` in mode
 ``core_clk`` cycles, which is less than two ``rp_clk`` cycles.
 
 A read returns the value of the last acknowledged write, with two exceptions
-across resets. A template write abandoned by ``rp_rst_n`` may or may not have
-taken effect. After a core reset that falls inside or after a write's
+across resets. A write abandoned by ``rp_rst_n``, to any register, may or may
+not have taken effect. After a core reset that falls inside or after a write's
 handshake, the control register reads either its reset value or the written
 value, because the core repeats a write still pending when it leaves reset.
 
@@ -828,3 +831,273 @@ gives the crossing rules of section 9.1. The set-pipeline model covers lookup,
 install, replacement, flush, context recycle and redirect on two sets. What
 each model checks, what it leaves out and its results are given in
 "uop_cache: Protocol Models".
+
+16. Revision eco_a
+==================
+
+16.1 Groups
+-----------
+
+Revision ``eco_a`` ends a group after each micro-op that writes vtype or VL,
+that is a micro-op with ``vset`` set. The micro-ops, their order and their
+contents are those of the base revision. Only the split of the hit stream into
+groups changes, and the ports and registers are those of the base revision.
+
+In every group a micro-op with ``vset`` set is in the last valid slot, so its
+``ren_valid`` bit is the highest one set. The next micro-op in program order
+is in slot 0 of the next group, and no micro-op is lost or delivered twice.
+The empty slots of a short group have their ``ren_valid`` bits low, and their
+``ren_uop`` bits are not defined, as in the base revision.
+
+A line already closes after a vset micro-op (section 6.1), so that micro-op is
+the last of its line and the line's ``vset_end`` flag is set. The stream
+control reads the flag of the pair's first line, which it already holds, and
+applies the rules below in addition to those of section 7.5.
+
+* When the first line of a pair has its ``vset_end`` flag set, the second line
+  is not used. The group is the rest of the first line from the offset, and it
+  ends with the vset micro-op.
+* The pair then advances by one line. The second line becomes the first line
+  with offset 0, and its slot 0 opens the next group.
+* The rule is the same when the second line is the head of the next chain, and
+  when the first line is entered at an offset because the group before took
+  its start.
+* A second line whose ``vset_end`` flag is set is used as in the base
+  revision. Its vset micro-op can enter the group only with the whole line,
+  and it is then the last micro-op of the group.
+
+The other rules of section 7.5 hold unchanged, including the other cases of a
+short group. Apart from the rule above, the split of the hit stream into groups
+is free, as in the base revision.
+
+The example below is one chain of three lines in alternate banks with no block
+after it. Line A holds 5 micro-ops and ends with a vsetvli, line B holds 8 and
+line C holds 3.
+
+===== ======================== ========================
+Group Base                     eco_a
+===== ======================== ========================
+1     A0 to A4, B0 to B2       A0 to A4
+2     B3 to B7, C0 to C2       B0 to B7
+3     --                       C0 to C2
+===== ======================== ========================
+
+16.2 Misses, Stalls and Redirects
+---------------------------------
+
+A group that holds micro-ops of a missed block is one line of that block
+(section 7.6), and a line ends after a vset micro-op, so the groups of a miss
+are those of the base revision. The stream forms each group before the output
+register and the skid buffer hold it, and these hold whole groups
+(section 16.4), so a rename stall neither splits nor merges groups. The rule
+of section 16.1 therefore holds whatever the timing of ``ren_ready``.
+Redirects and core resets remove groups as in sections 7.3 and 10.2, and the
+rule holds for every group offered after them.
+
+16.3 Rates
+----------
+
+On a loop without vset micro-ops the groups are those of the base revision.
+The workload of section 7.5 holds no micro-op with ``vset`` set. It must give
+8.0 micro-ops a cycle (``hit_uops_per_cycle``) in this revision, and a hit with
+the stream idle and rename ready must reach rename at most 6 cycles after its
+fetch (``hit_latency_cycles``, section 7.1). A loop that holds lines ending
+with a vset micro-op can deliver fewer micro-ops a cycle, because such a line
+cannot share a group with the next line.
+
+16.4 Changes to Earlier Sections
+--------------------------------
+
+For this revision the sections below read as changed. All other sections hold
+as written.
+
+======= =======================================================================
+Section Change in eco_a
+======= =======================================================================
+7.5     The second line of a pair is also not used when the first line's
+        ``vset_end`` flag is set (section 16.1). The split of the hit stream
+        into groups is free apart from that rule.
+8.3     The output register and the skid buffer hold whole groups, and never
+        split or merge them.
+3, 9.2  None. The ports and registers are those of the base revision.
+======= =======================================================================
+
+17. Revision eco_ab
+===================
+
+17.1 Store Bypass
+-----------------
+
+Revision ``eco_ab`` is revision ``eco_a`` with a store bypass bit, bit 2 of the
+control register. While the bit is set, a fetch block that holds an overflow
+store is not installed, so every lookup of it taken after the write that set
+the bit misses, and the block is delivered from the cracker. Other blocks are
+cached as in ``eco_a``. The ports are those of the base revision.
+
+Forms 5, 7 and 18 are stores, and an overflow store has more than 8 micro-ops
+(section 5.2). A form 5 or form 7 store has n micro-ops, at most 8, so only a
+segment store (form 18) can be an overflow store. It is one when
+n x (nf + 1) > 8, with n the register count of the block's pair (section 4.3).
+For example, nf = 4 gives an overflow store at n = 2 (10 micro-ops), and
+nf = 7 gives none at n = 1 (8 micro-ops), even when an earlier instruction of
+the block pushes part of the store into the next line. One overflow store
+keeps the whole block out of the cache, whichever of its lines it falls in.
+
+17.2 Control Register
+---------------------
+
+In this revision the control register row of section 9.2 reads as below.
+
+============== ====== ======= ===========================================
+Address        Access Reset   Contents
+============== ====== ======= ===========================================
+0x100          RW     0x1     Control. Bit 0 enable, bit 1 flush, bit 2
+                              store bypass. Bits 63:3 read as 0
+============== ====== ======= ===========================================
+
+The fields of the control register are listed below.
+
+==== ======= ====== ===== =====================================================
+Bit  Name    Access Reset Function
+==== ======= ====== ===== =====================================================
+0    enable  RW     1     As in section 9.2.
+1    flush   W1     0     As in section 9.2. Reads as 0.
+2    bypass  RW     0     When 1, blocks that hold an overflow store are not
+                          installed. A write that changes the bit from 0 to 1
+                          flushes the cache.
+63:3 --      RO     0     Read as 0. Writes are ignored.
+==== ======= ====== ===== =====================================================
+
+A write to the control register sets or clears the bypass bit with its bit 2,
+together with the other fields. A write that sets the bit while it is 0
+flushes the cache in the same cycle, in the same way as a write of 1 to the
+flush bit (section 7.8). A write that finds the bit already set flushes only
+when its bit 1 is set. Clearing the bit is not a flush, so lines installed while
+it was set stay valid. As for the enable bit, each change is in force for every
+fetch taken after ``rp_ack`` rises for its write, until a core reset
+(section 17.5). The reset value 0 gives the
+behaviour of revision ``eco_a``.
+
+17.3 Install Check
+------------------
+
+The cracker marks a block that holds an overflow store. The line builder reads
+the bypass bit when it takes the block's last line, and when the bit is set it
+drops the build of a marked block there, as it drops a block of more than four
+lines. The bit is read only at that point, so a build dropped there stays
+dropped when the bit is cleared before its install would have ended. A build
+that has passed that point when the bit is set is dropped at step 5 of
+section 7.7, because the write that sets the bit flushes, and a flush at the
+edge of step 5 drops the build too. A chain installed before that flush is
+cleared by it. From the flush on, and while the bit stays set, no chain that
+holds an overflow store is valid, so a build begun before the bit was set
+leaves no chain either.
+
+17.4 Lookups Around a Write
+---------------------------
+
+The table below gives what a lookup sees around a write that sets the bypass
+bit and around one that clears it. A fetch is before the write when it is
+taken before ``rp_req`` rises for the write, after it when it is taken after
+``rp_ack`` rises, and during it otherwise. A core reset ends the effect of
+every write acknowledged before it (section 17.5). In all cases rename
+receives the same micro-ops, and only the outcomes, the counters and the split
+into groups differ.
+
+======== ================================== ==================================
+Fetch    Write that sets the bit            Write that clears the bit
+======== ================================== ==================================
+before   As in ``eco_a``. A hit can still   A block that holds an overflow
+         stream the lines of a block that   store is not installed when rename
+         holds an overflow store. A chain   takes its last micro-op before
+         that the lookup installs is        ``rp_req`` rises for the write.
+         cleared by the flush.              Otherwise it may be installed.
+during   The lookup sees the cache before   Whether a block that holds an
+         or after the flush. A block that   overflow store is installed is
+         holds an overflow store may be     free. Other blocks are cached as
+         installed before the flush and is  in ``eco_a``.
+         then cleared by it, and it is not
+         installed after the flush.
+         Whether another block is
+         installed is free.
+after    The lookup sees the flushed        Every block is cached as in
+         cache. A block that holds an       ``eco_a``.
+         overflow store misses and is not
+         installed. Other blocks are
+         cached as in ``eco_a``.
+======== ================================== ==================================
+
+When writes follow one another, a fetch follows the row "after" of the last
+write whose ``rp_ack`` rose before the fetch, together with the rows "before"
+and "during" of every later write. Where these differ, the row of the later
+write governs.
+
+Chains held by the outcome queue or the stream when the flush occurs still
+stream their old lines (section 7.8). The cases of section 7.7 in which hits
+are certain also hold while the bit is set, with the write that sets the bit
+counted as a flush, for a loop that meets their conditions except that some
+of its blocks hold an overflow store. Every lookup of such a block misses. The
+other blocks hit as section 7.7 gives, and only their lines count toward the
+lines of a set.
+
+17.5 Flushes and Resets
+-----------------------
+
+The bypass bit across flushes and resets is given below.
+
+===================== ========= ===============================================
+Event                 Bit       Lines and pending accesses
+===================== ========= ===============================================
+Control write,        Bit 2 of  Cleared by a write that flushes (section 17.2),
+including a flush     the write else kept. A flush or a disable that must
+or a disable                    keep the bypass writes bit 2 as 1.
+Template write,       Kept      Cleared as in section 7.8.
+context recycle
+core_rst_n            0         Cleared, except that a pending write is
+                                carried out, as given below.
+rp_rst_n              Kept      Kept. A write abandoned by ``rp_rst_n`` may or
+                                may not have taken effect (section 9.1).
+                                Repeating a write that sets the bit and has
+                                taken effect finds the bit set and does not
+                                flush again.
+===================== ========= ===============================================
+
+After a core reset the bit is 0, and every block is cached as in ``eco_a``
+until a write sets the bit again. A write that sets the bit and whose
+``rp_req`` is high from edge e to edge r+20, with e and r as in section 10.2,
+is carried out when the core leaves reset, again if it had already taken
+effect (section 9.1). It sets the bit and flushes by edge r+20, so a fetch
+taken after edge r+20 follows the row "after" of section 17.4, and a chain
+installed between the reset and that flush is cleared by it. A write whose
+``rp_req`` rises during the reset follows section 17.4 from its own ``rp_req``
+and ``rp_ack``.
+
+17.6 Rates
+----------
+
+The workload of section 7.5 holds no overflow store. In this revision it must
+give 8.0 micro-ops a cycle (``hit_uops_per_cycle``) and a hit latency of at
+most 6 cycles (``hit_latency_cycles``), with the bypass bit clear and with it
+set. A block kept out of the cache is cracked on every fetch, and a segment
+store expands at one micro-op a cycle (section 7.6).
+
+17.7 Changes to Earlier Sections
+--------------------------------
+
+The changes of section 16.4 apply to this revision, and so do those below.
+
+======= =======================================================================
+Section Change in eco_ab
+======= =======================================================================
+6.1     A block is cacheable when it has at most four lines and, while the
+        bypass bit is set, holds no overflow store.
+7.7     A block that holds an overflow store is dropped when the builder takes
+        its last line while the bypass bit is set, as a block of more than
+        four lines is (section 17.3).
+7.8     A write that sets the bypass bit is also a flush.
+9.1     Both exceptions apply to the bypass bit. A control write abandoned by
+        ``rp_rst_n`` may or may not have changed it, and after a core reset it
+        reads as 0 or as the written value (section 17.5).
+9.2     The control register holds the bypass bit in bit 2 (section 17.2).
+10.2    A core reset also clears the bypass bit.
+======= =======================================================================
