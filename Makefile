@@ -4,6 +4,9 @@
 
 SIGNOFF_CONFIG := signoff/uop_cache.toml
 SIGNOFF_OUT    := build/signoff
+# Extra flags of the sign-off run of the final database, such as --record
+# for the run of record or --release for a release.
+SIGNOFF_ARGS   ?=
 PYTHON         ?= python3
 
 .PHONY: all ci ci-signoff bench cases cases-check model picture picture-units signoff
@@ -42,7 +45,7 @@ ci: cases-check four-state ci-signoff ci-flow
 # The own checks run first, because the command's verdict ends the recipe.
 signoff: final
 	$(MAKE) --no-print-directory four-state own-checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/uop_cache
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/uop_cache
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -66,7 +66,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place cts grt route final place-report ci-flow
+.PHONY: synth floorplan global_place place cts grt droute route final place-report ci-flow
 
 synth:        $(FLOW_RESULTS)/1_synth.odb
 floorplan:    $(FLOW_RESULTS)/2_floorplan.odb
@@ -74,6 +74,7 @@ global_place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place:        $(FLOW_RESULTS)/3_place.odb
 cts:          $(FLOW_RESULTS)/4_cts.odb
 grt:          $(FLOW_RESULTS)/5_1_grt.odb
+droute:       $(FLOW_RESULTS)/5_2_route.odb
 route:        $(FLOW_RESULTS)/5_route.odb
 final:        $(FLOW_RESULTS)/6_final.gds
 
@@ -96,8 +97,15 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/eco.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing is a stage of its own, so that a change to the ECO steps
+# after it starts again from the routed database and not from global route.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+# The ECO steps rewrite 5_route.odb in place, so the recipe copies it again
+# from the routed database first and can be repeated.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing \
 	  UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS)
