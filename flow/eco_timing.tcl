@@ -32,9 +32,37 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Register clock pins over the slew target, by leaf net
+# The limit of 60 ps holds at TT. The slow corner reads about 5 ps more on
+# wire-bound leaves, so the target here leaves that and some margin.
+set slew_target 52.0
+proc slow_leaves {target} {
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $target} {
+      continue
+    }
+    dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return $leaves
+}
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set slow [slow_leaves $slew_target]
+puts [format "eco timing: worst register clock slew %.1f ps, %d leaf nets over %s ps" \
+  [worst_clock_slew] [dict size $slow] $slew_target]
+
 set setup_miss [expr {[worst_slack -max] < $setup_margin}]
 set hold_miss  [expr {[worst_slack -min] < $hold_margin}]
-if {!$setup_miss && !$hold_miss} {
+if {!$setup_miss && !$hold_miss && [dict size $slow] == 0} {
   puts "eco timing: every margin is met, nothing changed"
   exit
 }
@@ -45,6 +73,82 @@ remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Far sinks of slow leaves
+# A leaf whose registers lie far from its driver is wire-bound. Those over
+# 30 um away are gathered in groups of about 15 um across, and each group
+# gets a buffer of its own at its centre. A trunk buffer beside the driver
+# feeds those buffers, so that the leaf keeps only its near registers.
+set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set split 0
+dict for {name net} $slow {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+        lset groups $index 1 end+1 [list $iterm $x $y]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list [list $iterm $x $y]]]
+    }
+  }
+  if {[llength $groups] == 0} {
+    puts "eco timing: $name is slow with every register within reach"
+    continue
+  }
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] eco_clock_trunk_$split]
+  $trunk setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
+  $trunk setPlacementStatus PLACED
+  set trunk_net [odb::dbNet_create $block eco_clock_trunk_net_$split]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $net
+  [$trunk findITerm Y] connect $trunk_net
+  foreach group $groups {
+    set members [lindex $group 1]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] eco_clock_$split]
+    $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $inst setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block eco_clock_net_$split]
+    $leaf setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$inst findITerm A] connect $trunk_net
+    [$inst findITerm Y] connect $leaf
+    puts "eco timing: [llength $members] registers of $name moved to eco_clock_$split"
+    incr split
+  }
 }
 
 # Repair
@@ -147,6 +251,7 @@ global_connect
 
 read_extraction
 puts "eco timing: after"
+puts [format "eco timing: worst register clock slew %.1f ps" [worst_clock_slew]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
