@@ -9,13 +9,15 @@ The plan of ``uop_cache`` was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the hazards of
 the design itself. Each finding is a fault shown by a failing case. The later
-changes to the architecture had a second review. All findings are settled in
-"uop_cache: Micro-Op Cache Block Specification", and the tables give the
-section that now holds each fix.
+changes to the architecture had a second review, and the two functional ECOs
+had one of their own. All findings are settled in "uop_cache: Micro-Op Cache
+Block Specification" or, where an ECO bench did not run a case, in that bench,
+and the tables give the section that now holds each fix or rule.
 
 A finding is serious when its case gives wrong micro-ops, loses data or misses
 a target of the specification. It is minor when it only costs performance that
-no target covers.
+no target covers. A case that a bench did not run takes the severity of the
+fault that it let pass.
 
 2. Review of the Plan
 =====================
@@ -172,7 +174,95 @@ D5  After ``rp_rst_n`` the front end   serious  The front end loads no request  
     new request's acknowledge.
 === ================================== ======== ================================ =======================
 
-5. Coverage
+5. Review of the ECO Changes
+============================
+
+Cases worked through sections 16 and 17, the RTL patches and the eco_a and
+eco_ab benches gave the findings below, and each run in the last column fails
+on the lower revision or on the wrong RTL that its row names.
+
+=== ================================== ======== ================================ =======================
+Id  Failing case                       Severity Fix (specification section)      Covered by
+=== ================================== ======== ================================ =======================
+E1  Line A ends with a vsetvli and is  serious  A first line whose vset_end flag misses, redirects,
+    entered at offset 5, or is the              is set is not paired, at any     stalls, reset_core on
+    last line of its chain. Paired              offset and across chains. The    eco_a and eco_ab,
+    with the next line of the chain,            output register and the skid     failing on the base RTL
+    or with the next chain's head, its          buffer hold whole groups (16.1,
+    group carries micro-ops after the           16.2, 16.4).
+    vset micro-op.
+E2  The wording "do not fit in one     minor    An overflow store has more than  longforms on eco_ab,
+    line (more than 8)" also makes a            8 micro-ops, wherever it starts. failing with 8
+    vse of 3 micro-ops that starts at           Only a vsseg can be one, when n  micro-ops taken as
+    slot 6 an overflow store.                   x (nf + 1) > 8 (5.2, 17.1).      overflow
+E3  With the bypass set, software      serious  Every control write loads bit 2, flush, reset_rp on
+    flushes with a write of 0x3 and             only a change from 0 to 1        eco_ab, failing with a
+    ends the bypass unknowingly.                flushes, and clearing keeps the  flush on every setting
+    Whether a setting write repeated            lines. A write abandoned by      write and with clearing
+    after ``rp_rst_n`` flushes again,           ``rp_rst_n``, to any register,   as a flush
+    and whether an abandoned one took           may or may not take effect (9.1,
+    effect, was not stated.                     17.2, 17.5).
+E4  With the bit checked at install,   serious  The bit is read when the builder flush on eco_ab,
+    as first planned, the cracker has           takes the block's last line. A   failing with the check
+    already dropped its mark for the            later setting write flushes, and at install. The flush
+    block, and the block is cached. A           a flush at the valid-set edge    edge is E5
+    flush at the edge at which the              drops the build (7.7, 7.8,
+    valid bits are set had no stated            17.3).
+    outcome.
+E5  In no run is a build dropped only  serious  None in the RTL (7.7). A recycle contexts on eco_a and
+    by a flush or recycle at the edge           is swept across the install      eco_ab, failing on that
+    at which it sets its valid bits,            edge, after an install under     builder
+    because the recycle sweep ends two          another context has left that
+    cycles short of that edge. A                context in the ways.
+    builder that ignores that edge
+    passes. A recycle there leaves the
+    chain valid under the recycled
+    context, and the next pair to take
+    it hits micro-ops of the old VL.
+E6  A block whose overflow store ends  serious  None in the RTL, which keeps the longforms on eco_ab,
+    before the block's last line is             mark to the block's last line    failing on that cracker
+    never built and then looked up              (17.1, 17.3). Such a block joins
+    again while the bit is set. A               the boundary loops.
+    cracker that clears its mark at
+    every line passes, and caches the
+    block.
+E7  No run sets the bit with the       serious  None in the RTL (17.2). A write  longforms on eco_ab,
+    enable bit 0. A control unit that           of 0x4 and one of 0x5 follow an  failing on that control
+    flushes only when the write also            install loop.                    unit
+    enables passes, and a chain cached
+    before a write of 0x4 still
+    streams its overflow store after
+    0x5.
+E8  No loop holds blocks with an       minor    None in the RTL, which drops the longforms on eco_ab,
+    overflow store while the bit is             build at its last line (17.3,    failing on that builder
+    set, although 17.4 makes the other          17.4). The generator counts only
+    blocks of such a loop certain               installed blocks against a
+    hits. A builder that drops such a           loop's set and bank limits, and
+    build only at install, after                one loop fills a set beside two
+    taking ways, evicts the other               overflow blocks.
+    chains and passes.
+E9  No redirect falls while the        minor    None in the RTL (17.3). A        redirects on eco_ab,
+    cracker marks a block with an               redirect is swept across the     failing on that cracker
+    overflow store. A cracker that              cracking of such a block, and
+    keeps the mark across the redirect          the next block must hit.
+    passes, and drops the build of the
+    next block.
+E10 While the bit is set, no block     minor    None in the RTL, which marks     longforms on eco_ab,
+    with a segment load or reduction            form 18 only (17.1). Such blocks failing on that cracker
+    of more than 8 micro-ops is                 join the boundary loops.
+    checked to hit. A cracker that
+    marks every long form passes, and
+    keeps those blocks out of the
+    cache.
+E11 No run holds a setting write       minor    None in the RTL (17.5). The      reset_core on eco_ab,
+    across a core reset, and the                testbench takes the bit as set   failing on the eco_a
+    testbench took the bit as unknown           after edge r+20 when ``rp_req``  RTL
+    after such a reset, so the rule             stayed high, and three writes
+    that the write is carried out by            are held across a reset.
+    edge r+20 went unchecked.
+=== ================================== ======== ================================ =======================
+
+6. Coverage
 ===========
 
 A name in the last column refers to one of the following:
