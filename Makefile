@@ -18,6 +18,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/four_state.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Tests
