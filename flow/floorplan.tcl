@@ -68,3 +68,22 @@ puts [format "floorplan: core %.3f x %.3f um (area height %.1f, stack height %.1
 # Without wires the floorplan repair loops over thousands of endpoints for a
 # few picoseconds each. It is held to the worst 5% here and left to placement.
 set ::env(TNS_END_PERCENT) 5
+
+# ----------------------------------------------------------------------------
+# Kept registers
+# ----------------------------------------------------------------------------
+
+# The base design never reads u_stream_ctrl/first_vset_end, which ECO A
+# needs with the vset_end bits that feed it. The stage's dead-logic sweep
+# would take the whole chain, since the keep attribute of the RTL does not
+# reach the database, so the register is held until scan_swap.tcl.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match {u_stream_ctrl/first_vset_end*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != 1} {
+  error "floorplan.tcl: $kept registers u_stream_ctrl/first_vset_end, 1 expected"
+}

@@ -10,6 +10,14 @@ if {$scan_en eq "NULL"} {
   error "scan_swap.tcl: scan_en reaches no cell"
 }
 
+# The register that floorplan.tcl held through the dead-logic sweep is free
+# again, because the swap rebuilds it and the clock tree would skip it.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
