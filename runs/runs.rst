@@ -27,6 +27,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 09   HB hold cells                  global rt.  -20.7     -0.165     +13.0    0         --    72,317 cells, 50.1%
 10   wide channels, full flow       global rt.  +10.3     0.0        -45.7    0         --    71,341 cells, 49.9%
 10   one router pass, sign-off      final       -138.6    -3.732     -55.2    0         72628 71,341 cells, 49.9%
+11   fences released, new outline   global rt.  -5.1      -0.011     +13.1    0         --    71,846 cells, 49%
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -40,5 +41,8 @@ freed for hold repair, which took 4,542 hold cells in place of 15,210; it
 was not routed. Run 10 (``runs/10_wide_channels.rst``) is the full flow with
 every fix from run 08's sign-off. Its first row is the flow's estimate at
 global route and its second the sign-off command's on the routed database,
-again after one router pass. Run 10 is the run recorded in
-``runs/signoff.csv``.
+again after one router pass. Run 11 (``runs/11_fence_release.rst``) releases
+the unit fences before legalization and takes its outline from the area of
+the RTL freeze. Its row is an own timing run on the global-route database,
+and its router was stopped in the first pass when the machine was replaced.
+Run 10 is the run recorded in ``runs/signoff.csv``.
