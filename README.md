@@ -9,13 +9,15 @@ them as lines. The L2 refill bus passes through it in two register stages. It
 is one flat ASAP7 block at 850 MHz (SS, 0.63 V, 100 C) with 12 fakeram macros,
 implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design of run 10, cells coloured by unit](runs/10_layout.png)
+![Placement of run 11, cells coloured by unit, macros named](runs/11_placement_units.png)
 
-The routed base revision of run 10 is shown above: the eight data macros in
-one row across the top as four facing pairs with the compaction slices in
-their channels, the tag, link and template macros in the second row, the
-refill stages in the west and east columns, and the decode queue, cracker and
-line builder in the south band.
+The placement of run 11 is shown above, with the cells coloured by unit. The
+eight data macros stand in one row across the top as four facing pairs, with
+the compaction slices spread down their channels, and the tag, link and
+template macros stand in the second row. The refill stages take the west and
+east columns, the line builder runs under the data row, and the valid array,
+decode queue, context table, fetch lookup and cracker fill the space around
+and below the second row. Routing pictures are kept in the run records.
 
 ## Targets and results
 
@@ -27,19 +29,23 @@ modes at SS, TT and FF (`runs/08_first_signoff.rst`,
 `runs/10_wide_channels.rst`). Their layouts are dirty by intent, so the
 routing, DRC, LVS, slew and setup figures describe shorts and detours rather
 than the design. Every failing item of run 10 stands in `signoff/pending`.
-The ECO revisions do not exist yet.
+Run 12, the first full route of the current floorplan, had not finished
+detailed routing when the session ended, so only its placement, global-route
+and router figures are given. The ECO revisions have been taken through
+repair on run 12's global-route database only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 10 |
 | Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 10 |
 | Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 10 |
-| Core clock 1.176 ns, setup at SS | WNS at least 0 | +10.3 ps at global route; -138.6 ps (87 endpoints) after one router pass | run 10 |
+| Core clock 1.176 ns, setup at SS | WNS at least 0 | -5.1 ps at global route (run 11, own timing run); -138.6 ps (87 endpoints) after one router pass (run 10) | runs 10, 11 |
 | Hold at every corner | at least 0 | -55.2 ps FF (18 endpoints), -11.4 ps SS (1), on scan inputs of gated line-builder slots | sign-off, run 10 |
 | Port registers from the mean arrival | 5% of the period (58.8 ps) | 40.2 ps | sign-off, run 10 |
 | Clock slew | at most 60 ps | 66.7 ps at TT on 5 registers | sign-off, run 10 |
 | Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,341 placed | sign-off, run 10 |
-| Utilization, macros counted | 45% at placement | 45.6% placed, 49.9% final | run 10 |
+| Utilization, macros counted | 45% at placement | 45.1% placed, 49% at global route | run 12 |
+| Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | floorplan, runs 11 and 12 |
 | SLVT share | at most 28% of cells | 14.3% | `make own-checks`, run 10 |
 | Scan chains | 40, at most 400 flops | 40 chains shift 12,907 flops | `make own-checks`, run 10 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 10 |
@@ -47,23 +53,20 @@ The ECO revisions do not exist yet.
 | RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 10 |
 | Static IR drop | within 3% a rail | 1.92% | sign-off, run 10 |
 | Power | reported | 75.6 mW, 49.3 mW of it in the macros | sign-off, run 10 |
-| Routing, DRC, LVS | clean | 72,628 router violations, 4,866 DRC markers, 1,848 shorts | sign-off, run 10 (one router pass) |
+| Routing, DRC, LVS | clean | 72,628 router violations, 4,866 DRC markers, 1,848 shorts after one router pass (run 10); 33 router violations after the fourth iteration, routing unfinished (run 12) | sign-off, run 10; router log, run 12 |
 
 Timing and power figures rest on the typical-only fakeram views with a 10%
 derate and are estimates. Runs are listed in `runs/runs.rst`.
 
 ### Measured area and outline
 
-After the clock tree and repair (run 08, global route), the standard cells
-take 12,168 um2, the taps 213 um2 and the macros 16,606 um2 of the 57,047 um2
-core (267.8 x 213.0 um), which is 50.8%. At 45% utilization the same cells and
-macros need a core of 267.8 x 240.6 um, which gives a die of 65,519 um2
-(`make check-util`). That outline is the bound for `die_area_um2`.
-
-Run 10's floorplan is wider (301.8 x 189.3 um core, 58,188 um2 die). Its final
-standard cells take 11,690 um2 and its taps 206 um2, 49.9% with the macros, and
-at 45% the same core width needs a height of 209.9 um, a die of 64,449 um2,
-within the bound.
+The outline is sized from the area of the RTL freeze and the 45%
+utilization of the specification. Run 10's cells, taps and macros took
+26,048 um2 after placement, and at the width that the data row needs that
+gives a core of 301.8 x 192.0 um and a die of 304.0 x 194.1 um (59,009 um2),
+within the 58,900 to 65,000 um2 of the limits. Run 12 on that outline holds
+45.1% after placement and 49% at global route, with 71,846 standard cells and
+7,139 taps.
 
 ## Using the repository
 
@@ -76,14 +79,17 @@ four-state reset simulation, runs the sign-off command on the lock, the design
 description, the twelve testbench runs, coverage and the mutants, and takes
 the flow through synthesis, floorplan and placement, then holds the placed
 database to the floorplan and scan rules and runs the early sign-off on it.
-A clean-clone run of `.ci/run` with an empty HOME took 995 s on this
-machine at commit 494aca3, beside a views run on 2 threads. Other targets:
+A clean-clone run of `.ci/run` with an empty HOME took 1,133 s on this
+machine at commit 3d1192e, beside a detailed route on 12 threads. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs through the sign-off command |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saving its database under `build/flow`; `route` ends with the macro clock ECO and the timing ECO on extracted wires, and `final` writes the GDS |
-| `make signoff` | rebuilds every stage whose inputs changed, runs the own checks and then the whole sign-off |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; `droute` is detailed routing, `route` adds the macro clock ECO and the timing ECO on extracted wires, and `final` writes the GDS |
+| `make signoff` | rebuilds every stage whose inputs changed, runs the own checks and then the whole sign-off; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco-src-a`, `eco-src-ab` | the patched source trees of the two ECO revisions in `build/eco_a/src` and `build/eco_ab/src` |
+| `make eco_a`, `eco_ab` | the functional ECOs on the routed base, each in `build/eco_a/flow` or `build/eco_ab/flow`, to GDS |
+| `make eco_a-checks`, `eco_ab-checks` | scan shift through every chain, and the clock leaf and chain of each new flop, on an ECO database (`ECO_CHECK_STAGE`) |
 | `make views` | the hand-off views of the final database in `build/views` (below) |
 | `make own-checks` | scan shift through every chain, SLVT share, utilization and the clock report, on `CHECK_DB` (default the final database) |
 | `make four-state` | the four-state reset simulation in Icarus |
@@ -173,29 +179,33 @@ a failing test. Coverage joins CI from this commit on.
 
 The following are known and not yet closed:
 
-- Detailed routing has not converged on any run. Run 08's first router pass
-  left 48,583 violations, and run 10's, with wider channels and lower
-  density, 82,982. In run 10 they gather at the tops of the slice channels,
-  where both facing data macros bring out `rd_out`, the slice multiplexers
-  sit and the rename outputs leave (3,278 markers in the worst 10 um bin).
-  Per placed cell, the multiplexer cells AO221, AO32 and AO222 carry 4 to 4.8
-  markers, the SDFHx1 flops 0.92 and the BUFx24 clock buffers 0.87; the HB4
-  hold cells carry 0.14. Turning the data macros so that `rd_out` faces the
-  row gap, spreading the multiplexers down the channel and padding those
-  cells are the next steps (`runs/10_wide_channels.rst`).
-- Of the 3,332 clock delay buffers of the balancing hook, 155 sit over 50 um,
-  and up to 150 um, from the buffer that drives them. One of them, in the
-  slice3 fence, delays a gated line-builder branch by 127 ps at FF in the
-  global-route estimate, which leaves a scan-input hold miss (-45.7 ps at
-  global route, -55.2 ps in sign-off) that repair does not mend (run 10).
-- The timing ECO stage (`flow/eco_timing.tcl`) was tried on run 08's routed
-  database up to legalization, where it took hold from -35.2 ps to +5.1 ps,
-  and its fallback for unmended endpoints alone from -35.2 ps to -5.9 ps. It
-  has not yet run through rerouting on a routed database; on run 10 it was
-  stopped after its first timing report, because the layout was dirty.
-- Setup at SS is met with 10.3 ps at global route in run 10 and misses by
-  138.6 ps after one router pass, on paths whose wires detour around the
-  unfinished routing.
+- Run 12 is the first full route since the unit fences are released before
+  legalization (`runs/11_fence_release.rst`). Its router came down from
+  30,138 violations after the first pass to 96 after the third iteration
+  and was still routing at the end of the session
+  (`runs/12_clean_route.rst`). No routed database of the current flow has
+  been through sign-off, so the sign-off figures above are run 10's.
+- Of the 3,244 clock delay buffers of the balancing hook (run 12), 152 sit
+  over 50 um, and up to 136.6 um, from the buffer that drives them. They sit
+  at the clock gate or leaf buffer that they delay, so the long wire is
+  driven by the upper tree buffer and not by the BUFx2 delay cell. The tree
+  holds 3,122 BUFx24 buffers and 632 clock gates for 12,929 flops. Whether
+  that many delays are needed once the gates sit at their sinks has not been
+  tried.
+- At the clock tree stage, the registers of decode-queue slots 0 and 20 lie
+  up to 92 um from their leaf buffer and read 82 ps of clock slew at TT with
+  placement estimates. The timing ECO now buffers such leaves on extracted
+  wires (86 ps to 51 ps at SS on the estimate), but it has not yet run on a
+  routed database.
+- The timing ECO stage (`flow/eco_timing.tcl`) has not yet run through
+  rerouting on a routed database.
+- The ECO flow (`flow/eco.mk`) ran through repair on run 12's global-route
+  database: ECO A added 174 cells with 22 flops, because the floorplan
+  stage's dead-logic sweep had removed the vset_end chain that ECO A reads.
+  The chain is now kept, and with it the compare gives two cells. ECO A+B
+  added 44 cells, 2 flops and 16 renamed registers. Both passed `equiv` and
+  `frozen` at that stage. Routing, finish and GDS of the ECO revisions, their
+  sign-off and their views have not run.
 
 - The set-pipeline model keeps a miss at the head of the outcome queue until its
   install ends. The RTL takes it off when the cracker starts the block; that
