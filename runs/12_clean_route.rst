@@ -29,6 +29,7 @@ Iteration Violations   Time      Peak memory
 2         3,795        46 min    40.0 GB
 3         96           28 min    40.0 GB
 4         33           50 min    40.0 GB
+5         28           41 min    40.0 GB
 ========= ============ ========= =============
 
 The first pass left a third of run 10's violations (82,982) and fewer than
@@ -67,8 +68,10 @@ buffers. It has not run on the routed database.
 4. Not Finished
 ===============
 
-Detailed routing was still in its fifth iteration at the end of the session,
+Detailed routing was still in its sixth iteration at the end of the session,
 so the timing ECO, finish, GDS and sign-off of run 12 did not run, and no
 routed slack, clock figure by corner or power figure exists for it. The
 router writes no database until it ends, so the route is lost with the
-session. The locations of the last violations were not read.
+session. The locations of the last violations were not read. A route that
+takes longer than a session must be capped with ``FLOW_ROUTE_ITERATIONS``,
+so that it writes its database, and then resumed from that database.

@@ -28,7 +28,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 10   wide channels, full flow       global rt.  +10.3     0.0        -45.7    0         --    71,341 cells, 49.9%
 10   one router pass, sign-off      final       -138.6    -3.732     -55.2    0         72628 71,341 cells, 49.9%
 11   fences released, new outline   global rt.  -5.1      -0.011     +13.1    0         --    71,846 cells, 49%
-12   run 11 from a clean checkout   detail rt.  --        --         --       0         33    71,846 cells, 49%
+12   run 11 from a clean checkout   detail rt.  --        --         --       0         28    71,846 cells, 49%
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -47,6 +47,6 @@ the unit fences before legalization and takes its outline from the area of
 the RTL freeze. Its row is an own timing run on the global-route database,
 and its router was stopped in the first pass when the machine was replaced.
 Run 12 (``runs/12_clean_route.rst``) repeats run 11 from a clean checkout,
-and its row gives the router's violations after the fourth iteration, since
+and its row gives the router's violations after the fifth iteration, since
 routing had not finished when the session ended. Run 10 is the run recorded
 in ``runs/signoff.csv``.

@@ -53,7 +53,7 @@ repair on run 12's global-route database only.
 | RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 10 |
 | Static IR drop | within 3% a rail | 1.92% | sign-off, run 10 |
 | Power | reported | 75.6 mW, 49.3 mW of it in the macros | sign-off, run 10 |
-| Routing, DRC, LVS | clean | 72,628 router violations, 4,866 DRC markers, 1,848 shorts after one router pass (run 10); 33 router violations after the fourth iteration, routing unfinished (run 12) | sign-off, run 10; router log, run 12 |
+| Routing, DRC, LVS | clean | 72,628 router violations, 4,866 DRC markers, 1,848 shorts after one router pass (run 10); 28 router violations after the fifth iteration, routing unfinished (run 12) | sign-off, run 10; router log, run 12 |
 
 Timing and power figures rest on the typical-only fakeram views with a 10%
 derate and are estimates. Runs are listed in `runs/runs.rst`.
@@ -182,7 +182,9 @@ The following are known and not yet closed:
 - Run 12 is the first full route since the unit fences are released before
   legalization (`runs/11_fence_release.rst`). Its router came down from
   30,138 violations after the first pass to 96 after the third iteration
-  and was still routing at the end of the session
+  and 28 after the fifth, where a few workers held each iteration on one
+  thread for 40 to 50 minutes, and it was still routing at the end of the
+  session
   (`runs/12_clean_route.rst`). No routed database of the current flow has
   been through sign-off, so the sign-off figures above are run 10's.
 - Of the 3,244 clock delay buffers of the balancing hook (run 12), 152 sit
