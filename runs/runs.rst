@@ -29,6 +29,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 10   one router pass, sign-off      final       -138.6    -3.732     -55.2    0         72628 71,341 cells, 49.9%
 11   fences released, new outline   global rt.  -5.1      -0.011     +13.1    0         --    71,846 cells, 49%
 12   run 11 from a clean checkout   detail rt.  --        --         --       0         28    71,846 cells, 49%
+13   vset_end chain kept            global rt.  +10.5     0.0        +15.0    0         --    71,002 cells, 49%
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -48,5 +49,9 @@ the RTL freeze. Its row is an own timing run on the global-route database,
 and its router was stopped in the first pass when the machine was replaced.
 Run 12 (``runs/12_clean_route.rst``) repeats run 11 from a clean checkout,
 and its row gives the router's violations after the fifth iteration, since
-routing had not finished when the session ended. Run 10 is the run recorded
-in ``runs/signoff.csv``.
+routing had not finished when the session ended. Run 13 is run 12's flow at
+commit 3d1192e, which keeps the vset_end chain through the floorplan stage,
+taken to global route with ``make grt FLOW_THREADS=8``. Its row gives the
+resizer's last figures after repair at global route (usage 21.9%, 1,032,732
+um of global wire against run 12's 1,090,416 um, 388 hold cells). Run 10 is
+the run recorded in ``runs/signoff.csv``.
