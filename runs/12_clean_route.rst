@@ -68,10 +68,12 @@ buffers. It has not run on the routed database.
 4. Not Finished
 ===============
 
-Detailed routing was still in its sixth iteration at the end of the session,
-so the timing ECO, finish, GDS and sign-off of run 12 did not run, and no
-routed slack, clock figure by corner or power figure exists for it. The
-router writes no database until it ends, so the route is lost with the
-session. The locations of the last violations were not read. A route that
-takes longer than a session must be capped with ``FLOW_ROUTE_ITERATIONS``,
-so that it writes its database, and then resumed from that database.
+Detailed routing was stopped at 70% of its sixth iteration (27 violations),
+because it would not end within the session and its memory was needed for
+the first router pass of run 13. The timing ECO, finish, GDS and sign-off of
+run 12 therefore did not run, and no routed slack, clock figure by corner or
+power figure exists for it. The router writes no database until it ends, so
+the route is lost. The locations of the last violations were not read. A
+route that takes longer than a session must be capped with
+``FLOW_ROUTE_ITERATIONS``, so that it writes its database, and then resumed
+from that database.

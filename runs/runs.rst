@@ -48,10 +48,11 @@ the unit fences before legalization and takes its outline from the area of
 the RTL freeze. Its row is an own timing run on the global-route database,
 and its router was stopped in the first pass when the machine was replaced.
 Run 12 (``runs/12_clean_route.rst``) repeats run 11 from a clean checkout,
-and its row gives the router's violations after the fifth iteration, since
-routing had not finished when the session ended. Run 13 is run 12's flow at
-commit 3d1192e, which keeps the vset_end chain through the floorplan stage,
-taken to global route with ``make grt FLOW_THREADS=8``. Its row gives the
-resizer's last figures after repair at global route (usage 21.9%, 1,032,732
-um of global wire against run 12's 1,090,416 um, 388 hold cells). Run 10 is
-the run recorded in ``runs/signoff.csv``.
+and its row gives the router's violations after the fifth iteration. Its
+router was stopped in the sixth, because it would not end within the
+session. Run 13 is run 12's flow at commit 3d1192e, which keeps the vset_end
+chain through the floorplan stage, taken to global route with
+``make grt FLOW_THREADS=8``. Its row gives the resizer's last figures after
+repair at global route (usage 21.9%, 1,032,732 um of global wire against run
+12's 1,090,416 um, 388 hold cells). Run 10 is the run recorded in
+``runs/signoff.csv``.

@@ -29,9 +29,9 @@ modes at SS, TT and FF (`runs/08_first_signoff.rst`,
 `runs/10_wide_channels.rst`). Their layouts are dirty by intent, so the
 routing, DRC, LVS, slew and setup figures describe shorts and detours rather
 than the design. Every failing item of run 10 stands in `signoff/pending`.
-Run 12, the first full route of the current floorplan, had not finished
-detailed routing when the session ended, so only its placement, global-route
-and router figures are given. The ECO revisions have been taken through
+Run 12, the first full route of the current floorplan, was stopped in its
+sixth router iteration, so only its placement, global-route and router
+figures are given. The ECO revisions have been taken through
 repair on run 12's global-route database only.
 
 | Target | Limit | Measured | Run |
@@ -183,8 +183,8 @@ The following are known and not yet closed:
   legalization (`runs/11_fence_release.rst`). Its router came down from
   30,138 violations after the first pass to 96 after the third iteration
   and 28 after the fifth, where a few workers held each iteration on one
-  thread for 40 to 50 minutes, and it was still routing at the end of the
-  session
+  thread for 40 to 50 minutes. It was stopped in the sixth iteration (27
+  violations) to free memory for run 13's first router pass
   (`runs/12_clean_route.rst`). No routed database of the current flow has
   been through sign-off, so the sign-off figures above are run 10's.
 - Of the 3,244 clock delay buffers of the balancing hook (run 12), 152 sit
