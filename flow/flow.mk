@@ -99,8 +99,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 
 # Detailed routing is a stage of its own, so that a change to the ECO steps
 # after it starts again from the routed database and not from global route.
+# A stopped route resumes from the router's last saved pass.
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/droute.tcl RUN_LOG_NAME_STEM=5_2_route \
+	  UOP_DRT_SNAPSHOTS=drt_snapshots
 
 # The ECO steps rewrite 5_route.odb in place, so the recipe copies it again
 # from the routed database first and can be repeated.

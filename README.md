@@ -103,6 +103,12 @@ dates, because each stage depends on a stamp that holds their digest.
 `signoff run signoff/uop_cache.toml -D work=build/NAME` judges it.
 `FLOW_ROUTE_ITERATIONS=N` stops the detailed router after pass N for a first,
 dirty pass through sign-off; a release leaves it unset.
+The router saves its database after every pass under
+`build/flow/results/asap7/uop_cache/base/drt_snapshots` (one folder per leg,
+with the DRC report of each pass). A `make droute` after a stopped route
+resumes from the last saved pass, provided the global route is unchanged,
+so a route longer than one working session can be finished in legs. The first
+three passes of a resumed leg only re-check the saved wires.
 
 ### Own checks
 
