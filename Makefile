@@ -42,11 +42,22 @@ ci: cases-check four-state ci-signoff ci-flow
 # Sign-off of the final database
 # ----------------------------------------------------------------------------
 
-# Every stage is rebuilt that is older than its inputs, from synthesis to GDS.
-# The own checks run first, because the command's verdict ends the recipe.
-signoff: final
+# Every stage of the base and of both ECO revisions is rebuilt whose inputs
+# changed, from synthesis to GDS. The own checks run first, and every
+# revision is judged before the recipe fails on any verdict.
+SIGNOFF_ECO_A  = -D work=$(ECO_WORK_ROOT)/eco_a/flow -D base=$(ECO_BASE_WORK)
+SIGNOFF_ECO_AB = -D work=$(ECO_WORK_ROOT)/eco_ab/flow -D eco_a=$(ECO_WORK_ROOT)/eco_a/flow
+
+signoff: final eco
 	$(MAKE) --no-print-directory four-state own-checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/uop_cache
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(eco_a_RESULTS)/6_final.odb CHECK_OUT=$(CURDIR)/build/checks/eco_a CHECK_TAG=eco_a
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(eco_ab_RESULTS)/6_final.odb CHECK_OUT=$(CURDIR)/build/checks/eco_ab CHECK_TAG=eco_ab
+	$(MAKE) --no-print-directory eco_a-checks eco_ab-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/uop_cache || status=1; \
+	signoff run signoff/uop_cache_eco_a.toml $(SIGNOFF_ECO_A) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/uop_cache_eco_a || status=1; \
+	signoff run signoff/uop_cache_eco_ab.toml $(SIGNOFF_ECO_AB) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/uop_cache_eco_ab || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

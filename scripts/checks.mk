@@ -27,10 +27,12 @@ check-vt:
 check-util:
 	CHECK_DB=$(CHECK_DB) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) $(OPENROAD_RUN) scripts/utilization.tcl
 
-# Insertion delay and skew, each corner in a session of its own
+# Insertion delay and skew, each corner in a session of its own. CHECK_TAG
+# names the revision in the log names.
 CLOCK_CORNERS ?= slow fast
+CHECK_TAG     ?= base
 
 .PHONY: check-clock
 check-clock:
 	$(foreach corner,$(CLOCK_CORNERS),CHECK_DB=$(CHECK_DB) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(corner) CORNERS=$(corner) &&) true
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CHECK_TAG)_$(corner) CORNERS=$(corner) &&) true

@@ -86,7 +86,7 @@ machine at commit 3d1192e, beside a detailed route on 12 threads. Other targets:
 |---|---|
 | `make bench` | the twelve testbench runs through the sign-off command |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; `droute` is detailed routing, `route` adds the macro clock ECO and the timing ECO on extracted wires, and `final` writes the GDS |
-| `make signoff` | rebuilds every stage whose inputs changed, runs the own checks and then the whole sign-off; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | rebuilds every stage of the base and of both ECO revisions whose inputs changed, runs the own checks on each and then the sign-off of all three; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make eco-src-a`, `eco-src-ab` | the patched source trees of the two ECO revisions in `build/eco_a/src` and `build/eco_ab/src` |
 | `make eco_a`, `eco_ab` | the functional ECOs on the routed base, each in `build/eco_a/flow` or `build/eco_ab/flow`, to GDS |
 | `make eco_a-checks`, `eco_ab-checks` | scan shift through every chain, and the clock leaf and chain of each new flop, on an ECO database (`ECO_CHECK_STAGE`) |
