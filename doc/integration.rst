@@ -34,10 +34,11 @@ With 2 um halos                      about 268
 ==================== ===== ========= ==========
 
 The macro area is 16,606 um2 (eight data macros of 16.72 x 84 um, three of
-33.25 x 46.8 um for tags and links, and a 16.72 x 42 um template macro). With
-about 6,300 um2 of standard cells, 45% utilization needs about 50,900 um2, so
-the outline is about 268 x 190 um. These figures are estimates until the
-outline is set from the measured cell area at RTL freeze.
+33.25 x 46.8 um for tags and links, and a 16.72 x 42 um template macro). The
+outline was set at RTL freeze from the placed area of cells, taps and macros
+(26,048 um2) at 45% utilization, with the core as wide as the data row with
+its channels needs. The core is 301.8 x 192.0 um and the die 304.0 x 194.1 um
+(59,009 um2). All three revisions share this outline and pin placement.
 
 Pins are placed by interface, as listed below.
 
@@ -261,3 +262,44 @@ OpenROAD-flow-scripts. The kit ships only a stub for fakeram7_64x256, so its
 model is in ``tb/models``, next to a model of ICGx1_ASAP7_75t_R for the
 project's own simulations. A gate-level simulation uses the netlist of the
 revision with the kit's cell models.
+
+11. Revisions
+=============
+
+The three revisions share the outline, the pins, the macros, the clock tree
+and all but a few hundred cells of the placement. Each ECO revision is made
+on the routed database of the revision before it, by the scripts in
+``flow/eco`` and the patches in ``eco/``, so its layout differs from its
+start only at the cells that the ECO adds, removes or moves. The table below
+gives what differs for a user of the block.
+
+========== ============ ======================================================
+Revision   Starts from  Change at the ports and registers
+========== ============ ======================================================
+``base``   RTL          As in "uop_cache: Interface".
+``eco_a``  ``base``     None. A group ends after each micro-op that writes
+                        vtype or VL (specification, section 16).
+``eco_ab`` ``eco_a``    Bit 2 of the control register (0x100) is the store
+                        bypass, reset 0. The ports are unchanged
+                        (specification, section 17).
+========== ============ ======================================================
+
+The hand-off views of each revision are written by its own target into a
+folder of its own, and views of different revisions must not be mixed. The
+netlist, Liberty, SPEF and GDS of a revision belong together. The LEF
+abstract and the constraints of the two modes describe the same outline, pins
+and ports in all three.
+
+========== ==================== ====================== ==========================
+Revision   Target               Folder                 Database
+========== ==================== ====================== ==========================
+``base``   ``make views``       ``build/views/base``   ``build/flow``
+``eco_a``  ``make views-eco_a`` ``build/views/eco_a``  ``build/eco_a/flow``
+``eco_ab`` ``make views-eco_ab`` ``build/views/eco_ab`` ``build/eco_ab/flow``
+========== ==================== ====================== ==========================
+
+The cells that each ECO adds and moves are listed by its compare stage
+(``eco_2_compare.rpt``), and the sign-off of the revision judges their sum
+against 300. On trial databases of the base at global route, ECO A gave two
+cells and ECO A+B 44 cells with 2 flops and 16 renamed registers. The counts
+on the routed base are given with the release.

@@ -4,7 +4,7 @@
 
 VIEWS_DB      ?= 6_final
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
-VIEWS_DIR     ?= $(CURDIR)/build/views
+VIEWS_DIR     ?= $(CURDIR)/build/views/base
 VIEWS_THREADS ?= 1
 
 VIEWS_INPUT  = $(VIEWS_RESULTS)/$(VIEWS_DB).odb
@@ -27,7 +27,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/uop_cache, .gds .lef .v) \
 
 VIEWS_SPEF_INPUT = $(if $(filter 1,$(VIEWS_ROUTED)),$(VIEWS_DIR)/uop_cache_%.spef)
 
-.PHONY: views views-check views-source
+.PHONY: views views-check views-source views-eco_a views-eco_ab views-all
 
 # The views are written afresh on every call and never start the flow, so
 # that a stale stage is not rebuilt under a release.
@@ -92,3 +92,15 @@ views: $(VIEWS)
 
 views-check:
 	$(views-check-recipe)
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+views-eco_a:
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(eco_a_RESULTS) VIEWS_DIR=$(CURDIR)/build/views/eco_a
+
+views-eco_ab:
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(eco_ab_RESULTS) VIEWS_DIR=$(CURDIR)/build/views/eco_ab
+
+views-all: views views-eco_a views-eco_ab

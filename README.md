@@ -90,7 +90,7 @@ machine at commit 3d1192e, beside a detailed route on 12 threads. Other targets:
 | `make eco-src-a`, `eco-src-ab` | the patched source trees of the two ECO revisions in `build/eco_a/src` and `build/eco_ab/src` |
 | `make eco_a`, `eco_ab` | the functional ECOs on the routed base, each in `build/eco_a/flow` or `build/eco_ab/flow`, to GDS |
 | `make eco_a-checks`, `eco_ab-checks` | scan shift through every chain, and the clock leaf and chain of each new flop, on an ECO database (`ECO_CHECK_STAGE`) |
-| `make views` | the hand-off views of the final database in `build/views` (below) |
+| `make views` | the hand-off views of the base's final database in `build/views/base` (below); `views-eco_a`, `views-eco_ab` and `views-all` write those of the ECO revisions beside it |
 | `make own-checks` | scan shift through every chain, SLVT share, utilization and the clock report, on `CHECK_DB` (default the final database) |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make cases` | regenerates `tests/cases` from `model/uop_model.py` |
@@ -129,8 +129,10 @@ the bench's figure, so it has no script of its own.
 
 ### Hand-off views
 
-`make views` writes the hand-off views of the final database into
-`build/views/` and reads each of them back. It does not run the flow, and a
+`make views` writes the hand-off views of the base's final database into
+`build/views/base/` and reads each of them back, and `make views-eco_a` and
+`make views-eco_ab` do the same for the ECO revisions in `build/views/eco_a/`
+and `build/views/eco_ab/`. It does not run the flow, and a
 missing database stops it with a message. The views are listed below.
 
 | File | Contents |
