@@ -52,9 +52,10 @@ if {$resume eq ""} {
 }
 set_propagated_clock [all_clocks]
 
-# Snapshots
+# Snapshots, and a DRC report after every pass including the first
 detailed_route_debug -snapshot_dir $leg
 set_debug_level DRT snapshot 1
+set_debug_level DRT report 1
 
 # Router arguments as the stock stage builds them
 set route_args "-verbose 1 -drc_report_iter_step 1"
@@ -74,6 +75,7 @@ log_cmd detailed_route {*}$route_args
 
 # Antennas, without snapshots, because each reroute numbers its passes from 0
 set_debug_level DRT snapshot 0
+set_debug_level DRT report 0
 set antenna_passes 0
 while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && $antenna_passes < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
   repair_antennas
