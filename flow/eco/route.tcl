@@ -20,33 +20,68 @@ if {$available_gb < $::env(ECO_ROUTE_MIN_FREE_GB)} {
   error [format "route.tcl: %.1f GB free, %s GB needed" $available_gb $::env(ECO_ROUTE_MIN_FREE_GB)]
 }
 
-# Global route
+# Global route of the nets without wires
 # The router works on the nets that change while it is in incremental
 # mode. Each unrouted net is reconnected at one pin to mark it.
-global_route -start_incremental
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
+proc route_open_nets {block} {
+  global_route -start_incremental
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr unrouted
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
-    continue
-  }
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr unrouted
+  global_route -end_incremental
+  puts "eco route: $unrouted nets routed globally"
 }
-global_route -end_incremental
-puts "eco route: $unrouted nets routed globally"
+
+route_open_nets $block
 
 # Detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch, beside a new cell. Such a net loses its wires
+# and is routed again with the others.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_5_route_drc.rpt -verbose 1]
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
-detailed_route {*}$route_args
+set route_log $::env(LOG_DIR)/eco_5_route_attempt.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= 5} {
+    error "eco route: detailed_route stopped: $message"
+  }
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  set freed 0
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco route: pin $pin of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      puts "eco route: [$net getName] loses its wires for pin $pin"
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  if {$freed == 0} {
+    error "eco route: DRT-1231 without a routed net to free"
+  }
+  route_open_nets $block
+}
 
 set open 0
 foreach net [$block getNets] {
