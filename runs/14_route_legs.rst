@@ -1,0 +1,121 @@
+=====================================
+Run 14: Detailed Route in Saved Legs
+=====================================
+
+1. Run
+======
+
+Run 14 is run 13's flow rebuilt from an empty build folder on a replaced
+build machine, at commit d3f281a, with ``make grt FLOW_THREADS=12``. Up to
+global route it gave run 13's figures exactly: 1,032,732 um of global wire
+at 21.88% usage with no overflow, 388 hold cells and 71,002 cells. Detailed
+routing then ran from commit f0582fb with ``make droute FLOW_THREADS=12``.
+
+The replaced machine is slower. Its first router pass took 63.5 minutes
+against run 12's 34, with the same violations to within 3%, and the clock
+tree stage took 1,486 s.
+
+2. Saved Legs
+=============
+
+The stock detailed-route step writes nothing until the router ends, and
+run 12's route was lost when it had to be stopped after five hours. The
+stage is now ``flow/droute.tcl``. It asks the router for a snapshot of the
+database after every pass (the router's ``snapshot`` debug level with
+``detailed_route_debug -snapshot_dir``) and for a DRC report of every pass,
+the first included. Snapshots are kept in a folder for each leg, keyed to
+the digest of the global-route database. A ``make droute`` after a stop
+loads the newest snapshot and routes on. The router then counts the saved
+wires as initial routing, so its first three passes only check them, and
+the repair passes follow.
+
+On the platform's gcd design a route capped after pass 1 (9 violations)
+and resumed in a second leg ended at 0 violations. The resumed leg first
+read 13 violations, because the saved database holds the wires but not the
+router's own markers, which it finds again.
+
+3. Passes
+=========
+
+The table gives the router's passes of the first leg, as far as they ran
+before this record was written.
+
+========= ============ ========= =============
+Pass      Violations   Time      Peak memory
+========= ============ ========= =============
+0         29,403       63.5 min  34.8 GB
+1         5,056        80.0 min  38.8 GB
+========= ============ ========= =============
+
+4. First Pass
+=============
+
+The first pass left 29,403 violations, a little under run 12's 30,138.
+``scripts/drc_map.py`` on the pass report gives their places. The worst
+10 um bins lie in the south band of the block, 0 to 40 um from the south
+edge and 90 to 190 um from the west edge, which is the valid array. Run
+10's worst bin, at the top of a slice channel, held 3,278 violations, and
+run 14's worst holds 616.
+
+.. code-block:: text
+
+   worst 10 um bins (lower left corner, um)
+       x       y    count  main classes
+     110.0    10.0    616  Lef58EolKeepOut/M2 96, Lef58EolKeepOut/M4 66, Metal Spacing/M3 57
+     170.0    20.0    418  Lef58EolKeepOut/M2 69, Metal Spacing/M3 56, Short/M2 41
+     130.0    10.0    402  Lef58EolKeepOut/M2 75, Short/M2 42, Recheck/M2 41
+     120.0    10.0    397  Metal Spacing/M3 58, Metal Spacing/M4 46, Lef58EolKeepOut/M4 39
+
+Each bin was given the unit that holds most of its cells. The valid array
+holds 18% of the cells and 41% of the violations, at 924 violations a
+thousand cells against 220 to 660 in the other units.
+
+The table below gives the violations by unit.
+
+============== ========== ====== ==================
+Unit           Violations Cells  Per thousand cells
+============== ========== ====== ==================
+valid_array    11,596     12,545 924
+line_builder   3,670      9,740  377
+decode_queue   1,893      4,909  386
+xbar_slice0    1,737      2,976  584
+fetch_lookup   1,652      4,917  336
+cracker        1,498      5,719  262
+rp_if          888        1,355  655
+============== ========== ====== ==================
+
+The violations follow the density of signal pins. The table below groups
+the bins by their signal pins.
+
+=========================== ==== ========== ========== ==================
+Signal pins in 100 um2       Bins Violations Per bin    Cell area share
+=========================== ==== ========== ========== ==================
+Under 300                    147  801        5.4        under 0.11
+300 to 599                   80   2,917      36.5       0.17 to 0.27
+600 to 899                   98   7,103      72.5       0.31 to 0.38
+900 to 1,199                 108  13,884     128.6      0.42 to 0.58
+1,200 and over               13   3,802      292.5      0.69
+=========================== ==== ========== ========== ==================
+
+The two densest bins of the valid array hold 49 and 48 BUFx24 clock
+buffers, 28% to 30% of their cell area. The tree builder gives every gated
+net a tree of its own, and each of the 576 valid-array clock gates, over
+six or eight registers, got three BUFx24 buffers (a root and two branches).
+These are 1,728 of the block's 3,110 BUFx24 buffers, for 3,584 of its
+12,929 registers.
+
+After the second pass (5,056 violations) the worst bins are still those of
+the valid array, led by the bin at 110, 10 um with 218.
+
+5. Last Passes
+==============
+
+From run 12's log and the router's source, the last passes are slow for a
+reason of their own. Once 100 violations or fewer remain, the router stops
+working tile by tile over the block. For every violation it makes a worker
+from the whole global-route guide of each net in it, merging guides of one
+direction that overlap. A violation on a net whose guide runs across the
+block gives a worker of that length, and such a worker ran for most of each
+of run 12's fourth to sixth passes on one thread. Which nets those were was
+not read, because run 12's reports were lost. Run 14's reports of every
+pass will show it.

@@ -31,8 +31,10 @@ routing, DRC, LVS, slew and setup figures describe shorts and detours rather
 than the design. Every failing item of run 10 stands in `signoff/pending`.
 Run 12, the first full route of the current floorplan, was stopped in its
 sixth router iteration, so only its placement, global-route and router
-figures are given. The ECO revisions have been taken through
-repair on run 12's global-route database only.
+figures are given. Run 14 routes run 13's flow in saved legs
+(`runs/14_route_legs.rst`) and had not finished when this was written. The
+ECO revisions have been taken through repair on run 12's global-route
+database only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -187,6 +189,15 @@ a failing test. Coverage joins CI from this commit on.
 
 The following are known and not yet closed:
 
+- Run 14 routes run 13's flow in legs that save the database after every
+  router pass. On the replaced build machine its first pass took 63.5
+  minutes and its second 80 (29,403 and 5,056 violations). The valid array
+  holds 41% of the first pass's violations and all of its worst bins, where
+  the signal pins are densest and the tree builder had put three BUFx24
+  buffers under each of its 576 clock gates (`runs/14_route_legs.rst`).
+- Once 100 violations or fewer remain, the router builds each worker from
+  the whole global-route guide of a net in a violation. Such workers held
+  run 12's fourth to sixth passes on one thread for 40 to 50 minutes each.
 - Run 12 is the first full route since the unit fences are released before
   legalization (`runs/11_fence_release.rst`). Its router came down from
   30,138 violations after the first pass to 96 after the third iteration
