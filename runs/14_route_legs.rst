@@ -119,3 +119,62 @@ block gives a worker of that length, and such a worker ran for most of each
 of run 12's fourth to sixth passes on one thread. Which nets those were was
 not read, because run 12's reports were lost. Run 14's reports of every
 pass will show it.
+
+6. Clock Tree Trial
+===================
+
+A trial beside the route took run 14's placement through the clock tree and
+global route on 3 threads, with one change to the balancing hook. Every
+clock gate whose subtree held only buffers over at most eight registers
+within 20 um of the gate got one BUFx4 leaf buffer at the registers' centre
+in place of that subtree, and the balancing passes then delayed the gate.
+An ICGx1 driving its registers with no buffer, the trial's first form, gave
+661 registers over 60 ps of clock slew at TT (up to 98 ps), so the leaf
+buffer stayed. The change took 506 of the 576 valid-array gates.
+
+The table compares the trial with run 14 at the clock tree (CTS) and at
+global route (GRT). Slews are at TT with placement estimates, and the other
+figures are the flow's own.
+
+========================================= ============ ============
+Figure                                    Run 14       Trial
+========================================= ============ ============
+BUFx24 clock buffers                      3,109        1,591
+BUFx4 leaf buffers                        0            506
+BUFx2 delay buffers                       2,578        3,226
+Cell area at CTS, without taps            11,612 um2   11,032 um2
+Largest cell-area share of a 10 um bin    0.81         0.68
+10 um bins with 1,200 signal pins or more 11           8
+Registers over 60 ps of clock slew, TT    1            1
+Setup WNS after repair, CTS               -10.7 ps     -10.8 ps
+Hold cells, CTS                           177          89
+Setup endpoints before repair, GRT        291          469
+Setup WNS after repair, GRT               +10.5 ps     -2.3 ps
+Hold cells, GRT                           388          510
+Global wire                               1,032,732 um 1,028,831 um
+========================================= ============ ============
+
+The trial frees 580 um2 of clock cells, mostly in the valid array, but the
+signal-pin density of the worst bins hardly changes, because a BUFx24 has
+only two signal pins and the pins come from the logic. It also costs 13 ps
+of setup at global route, where the worst endpoints are clock-gate enables
+of the compaction slices and ``ren_uop`` registers, whose gates the
+balancing passes now clock differently. The change was therefore not kept.
+Whether it lowers the router's first-pass violations was not measured,
+because a second router could not run beside run 14's.
+
+The one register over 60 ps in both is
+``u_line_builder/g_buffer[2].slot_q[117]``, which the tree builder left on
+a second-level net of the slot clock, 224 um from its BUFx24 driver
+(171.9 ps at TT). The timing ECO's clock-leaf step is meant for such a
+register, and it has not yet run on a routed database.
+
+7. Not Finished
+===============
+
+When this record was written the router was in its third pass. The timing
+ECO, finish, GDS and sign-off of run 14 had not run, and no routed slack,
+clock figure by corner or power figure exists for it. The route resumes
+from its last saved pass with ``make droute`` in a checkout at commit
+f0582fb or later whose build folder holds run 14's global-route database,
+because the snapshots are kept only while that database's digest matches.
