@@ -157,9 +157,10 @@ Global wire                               1,032,732 um 1,028,831 um
 The trial frees 580 um2 of clock cells, mostly in the valid array, but the
 signal-pin density of the worst bins hardly changes, because a BUFx24 has
 only two signal pins and the pins come from the logic. It also costs 13 ps
-of setup at global route, where the worst endpoints are clock-gate enables
-of the compaction slices and ``ren_uop`` registers, whose gates the
-balancing passes now clock differently. The change was therefore not kept.
+of setup at global route. Before repair the worst endpoint was a
+``ren_uop`` register of a compaction slice (-91.9 ps against -65.7 ps), and
+after repair the enable of a slice skid-buffer clock gate. Why these lost
+slack was not traced. The change was therefore not kept.
 Whether it lowers the router's first-pass violations was not measured,
 because a second router could not run beside run 14's.
 
