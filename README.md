@@ -81,8 +81,10 @@ four-state reset simulation, runs the sign-off command on the lock, the design
 description, the twelve testbench runs, coverage and the mutants, and takes
 the flow through synthesis, floorplan and placement, then holds the placed
 database to the floorplan and scan rules and runs the early sign-off on it.
-A clean-clone run of `.ci/run` with an empty HOME took 1,133 s on this
-machine at commit 3d1192e, beside a detailed route on 12 threads. Other targets:
+A clean-clone run of `.ci/run` with an empty HOME took 1,133 s at commit
+3d1192e, beside a detailed route on 12 threads, and 2,025 s on the slower
+replacement machine at commit 70102ab, beside the clock-tree and global-route
+stages on 12 threads. Other targets:
 
 | Target | What it does |
 |---|---|
