@@ -104,6 +104,22 @@ six or eight registers, got three BUFx24 buffers (a root and two branches).
 These are 1,728 of the block's 3,110 BUFx24 buffers, for 3,584 of its
 12,929 registers.
 
+The clock-tree stage made these bins dense. The table follows the four
+worst bins (400 um2) from placement to global route. At placement they held
+38% to 47% cell area each, no more than the block's 45%, and the clock tree
+stage added 168 tree buffers, 172 balancing delay buffers and 100 hold cells
+to their 1,093 cells, which raised them to 58% to 76%.
+
+================================== ========= ========== =============
+Figure, four worst bins            Placement Clock tree Global route
+================================== ========= ========== =============
+Signal pins in each bin            943-1,075 1,198-1,302 1,200-1,304
+Cell area share of each bin        0.41-0.45 0.58-0.76  0.59-0.76
+Cells, logic and clock gates       1,093     1,104      --
+Tree buffers, delay buffers, hold  0         440        --
+Bins of the block with 900 pins    77        118        121
+================================== ========= ========== =============
+
 After the second pass (5,056 violations) the worst bins are still those of
 the valid array, led by the bin at 110, 10 um with 218.
 
