@@ -106,7 +106,7 @@ These are 1,728 of the block's 3,110 BUFx24 buffers, for 3,584 of its
 
 The clock-tree stage made these bins dense. The table follows the four
 worst bins (400 um2) from placement to global route. At placement they held
-38% to 47% cell area each, no more than the block's 45%, and the clock tree
+41% to 45% cell area each, no more than the block's 45%, and the clock tree
 stage added 168 tree buffers, 172 balancing delay buffers and 100 hold cells
 to their 1,093 cells, which raised them to 58% to 76%.
 
