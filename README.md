@@ -212,9 +212,12 @@ The following are known and not yet closed:
   over 50 um, and up to 136.6 um, from the buffer that drives them. They sit
   at the clock gate or leaf buffer that they delay, so the long wire is
   driven by the upper tree buffer and not by the BUFx2 delay cell. The tree
-  holds 3,122 BUFx24 buffers and 632 clock gates for 12,929 flops. Whether
-  that many delays are needed once the gates sit at their sinks has not been
-  tried.
+  holds 3,122 BUFx24 buffers and 632 clock gates for 12,929 flops. In run 14
+  the clock-tree stage took the valid array's densest bins from 45% to 76%
+  cell area with tree, delay and hold cells. A trial that put one BUFx4
+  under each small clock gate in place of its three BUFx24 buffers removed
+  1,518 of them but needed 648 more delay buffers and lost 13 ps of setup at
+  global route, so it was not kept (`runs/14_route_legs.rst`).
 - At the clock tree stage, the registers of decode-queue slots 0 and 20 lie
   up to 92 um from their leaf buffer and read 82 ps of clock slew at TT with
   placement estimates. The timing ECO now buffers such leaves on extracted
