@@ -45,6 +45,8 @@ Pass      Violations   Time      Peak memory
 ========= ============ ========= =============
 0         29,403       63.5 min  34.8 GB
 1         5,056        80.0 min  38.8 GB
+2         3,745        54.1 min  38.8 GB
+3         232          33.7 min  38.8 GB
 ========= ============ ========= =============
 
 4. First Pass
@@ -121,7 +123,17 @@ Bins of the block with 900 pins    77        118        121
 ================================== ========= ========== =============
 
 After the second pass (5,056 violations) the worst bins are still those of
-the valid array, led by the bin at 110, 10 um with 218.
+the valid array, led by the bin at 110, 10 um with 218. After the fourth
+pass, 118 of the 232 violations lie in the two bins at 110 and 120 um, 10 um
+from the south edge, the densest of the valid array.
+
+.. code-block:: text
+
+   worst 10 um bins (lower left corner, um)
+       x       y    count  main classes
+     120.0    10.0     63  Lef58EolKeepOut/M2 12, Metal Spacing/M3 10, Metal Spacing/M4 9
+     110.0    10.0     55  Lef58EolKeepOut/M4 9, Metal Spacing/M2 6, Lef58EolKeepOut/M5 6
+      50.0   140.0     15  Lef58EolKeepOut/M2 9, Metal Spacing/M2 2, Short/M2 1
 
 5. Last Passes
 ==============
@@ -189,7 +201,7 @@ register, and it has not yet run on a routed database.
 7. Not Finished
 ===============
 
-When this record was written the router was in its third pass. The timing
+When this record was written the router was in its fifth pass. The timing
 ECO, finish, GDS and sign-off of run 14 had not run, and no routed slack,
 clock figure by corner or power figure exists for it. The route resumes
 from its last saved pass with ``make droute`` in a checkout at commit
