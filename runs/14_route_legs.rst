@@ -47,6 +47,7 @@ Pass      Violations   Time      Peak memory
 1         5,056        80.0 min  38.8 GB
 2         3,745        54.1 min  38.8 GB
 3         232          33.7 min  38.8 GB
+4         40           19.5 min  38.8 GB
 ========= ============ ========= =============
 
 4. First Pass
@@ -198,10 +199,40 @@ a second-level net of the slot clock, 224 um from its BUFx24 driver
 (171.9 ps at TT). The timing ECO's clock-leaf step is meant for such a
 register, and it has not yet run on a routed database.
 
-7. Not Finished
+7. Placement Density Trial
+==========================
+
+A second trial placed run 14's floorplan with a global placement density of
+0.35 in place of 0.45 (``PLACE_DENSITY=0.35`` on the make command line; the
+placer raised it to 0.37 where the free area was short) and took it through
+the clock tree and global route on 3 threads. The table compares it with
+run 14.
+
+========================================= ============ ============
+Figure                                    Run 14       Trial
+========================================= ============ ============
+10 um bins with 900 signal pins, placed   77           7
+Worst bin, signal pins, placed            1,162        945
+Largest cell-area share of a bin, placed  0.49         0.40
+Wire length, placed (HPWL)                698,653 um   827,697 um
+Setup WNS after repair, CTS               -10.7 ps     -37.3 ps
+Global wire                               1,032,732 um 1,195,792 um
+Global-route usage                        21.88%       25.76%
+Setup WNS after repair, GRT               +10.5 ps     -40.3 ps
+Hold cells, GRT                           388          688
+========================================= ============ ============
+
+The lower density takes the pin density of every bin under the level of
+the router's worst bins, but it spreads the whole block and costs 16% of
+wire and 51 ps of setup at global route. A lower density in the valid
+array alone, where the clock-tree stage adds its cells, is the next
+candidate. It was not tried.
+
+8. Not Finished
 ===============
 
-When this record was written the router was in its fifth pass. The timing
+When this record was written the router was in its sixth pass, the first
+on guide tiles. The timing
 ECO, finish, GDS and sign-off of run 14 had not run, and no routed slack,
 clock figure by corner or power figure exists for it. The route resumes
 from its last saved pass with ``make droute`` in a checkout at commit
