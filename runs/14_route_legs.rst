@@ -136,6 +136,15 @@ from the south edge, the densest of the valid array.
      110.0    10.0     55  Lef58EolKeepOut/M4 9, Metal Spacing/M2 6, Lef58EolKeepOut/M5 6
       50.0   140.0     15  Lef58EolKeepOut/M2 9, Metal Spacing/M2 2, Short/M2 1
 
+After the fifth pass, 37 of the 40 violations lie in the same two bins,
+between valid-array logic nets and the first-level nets of the valid-array
+row clock trees (``clknet_0_u_valid_array/g_row[N].row_clk``), on M2 to M5.
+Two more are M5 spacing between ``rp_clk`` and ``rp_addr[5]`` and
+``rp_rdata[24]`` at their pins on the south edge. Their nets' guides are at
+most 45 um long, so the guide-tile workers of the sixth pass come from
+many short guides merged over the same dense corner, and the pass ran on
+one thread.
+
 5. Last Passes
 ==============
 
