@@ -48,6 +48,7 @@ Pass      Violations   Time      Peak memory
 2         3,745        54.1 min  38.8 GB
 3         232          33.7 min  38.8 GB
 4         40           19.5 min  38.8 GB
+5         19           48.1 min  38.8 GB
 ========= ============ ========= =============
 
 4. First Pass
@@ -240,8 +241,9 @@ candidate. It was not tried.
 8. Not Finished
 ===============
 
-When this record was written the router was in its sixth pass, the first
-on guide tiles. The timing
+When this record was written the router was in its seventh pass, the
+second on guide tiles. The sixth, on guide tiles, took 48 minutes on one
+thread (50 minutes of processor time) for 40 to 19 violations. The timing
 ECO, finish, GDS and sign-off of run 14 had not run, and no routed slack,
 clock figure by corner or power figure exists for it. The route resumes
 from its last saved pass with ``make droute`` in a checkout at commit

@@ -194,7 +194,8 @@ The following are known and not yet closed:
 - Run 14 routes run 13's flow in legs that save the database after every
   router pass. On the replaced build machine its passes took 63.5, 80, 54
   and 34 minutes and left 29,403, 5,056, 3,745 and 232 violations, and a
-  fifth pass of 20 minutes left 40. Half of the 232 lie in two 10 um bins of
+  fifth pass of 20 minutes left 40, and a sixth of 48 minutes on one thread
+  left 19. Half of the 232 lie in two 10 um bins of
   the valid array. A placement density of 0.35 in place of 0.45 took every
   bin under the router's worst pin density but cost 51 ps of setup at global
   route (`runs/14_route_legs.rst`). The valid array
