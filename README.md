@@ -192,16 +192,16 @@ a failing test. Coverage joins CI from this commit on.
 The following are known and not yet closed:
 
 - Run 14 routes run 13's flow in legs that save the database after every
-  router pass. On the replaced build machine its passes took 63.5, 80, 54
-  and 34 minutes and left 29,403, 5,056, 3,745 and 232 violations, and a
-  fifth pass of 20 minutes left 40, and a sixth of 48 minutes on one thread
-  left 19. Half of the 232 lie in two 10 um bins of
-  the valid array. A placement density of 0.35 in place of 0.45 took every
-  bin under the router's worst pin density but cost 51 ps of setup at global
-  route (`runs/14_route_legs.rst`). The valid array
-  holds 41% of the first pass's violations and all of its worst bins, where
-  the signal pins are densest and the tree builder had put three BUFx24
-  buffers under each of its 576 clock gates (`runs/14_route_legs.rst`).
+  router pass. On the replaced build machine its first five passes took
+  63.5, 80, 54, 34 and 20 minutes and left 29,403, 5,056, 3,745, 232 and 40
+  violations, and the sixth, the first on guide tiles, took 48 minutes on
+  one thread and left 19. The valid array holds 41% of the first pass's
+  violations and all of its worst bins, where the signal pins are densest
+  and the tree builder had put three BUFx24 buffers under each of its 576
+  clock gates. Half of the 232 and 37 of the 40 lie in two of its bins. A
+  placement density of 0.35 in place of 0.45 took every bin under the
+  router's worst pin density but cost 51 ps of setup at global route
+  (`runs/14_route_legs.rst`).
 - Once 100 violations or fewer remain, the router builds each worker from
   the whole global-route guide of a net in a violation. Such workers held
   run 12's fourth to sixth passes on one thread for 40 to 50 minutes each.
