@@ -49,7 +49,20 @@ Pass      Violations   Time      Peak memory
 3         232          33.7 min  38.8 GB
 4         40           19.5 min  38.8 GB
 5         19           48.1 min  38.8 GB
+6         4            11.6 min  38.8 GB
+7         4            4.2 min   38.8 GB
+8         2            26.3 min  38.8 GB
+9 to 15   2            1.1 min   38.8 GB
+16        0            0.6 min   38.8 GB
 ========= ============ ========= =============
+
+The route ended at 0 violations after 5 hours 44 minutes in one leg, with
+895,761 um of wire and 849,750 vias. Passes 5 to 7, 9, 10 and 15 ran on
+guide tiles and passes 8, 11 and 16 on the router's stubborn tiles (the
+tiles around each violation, tried with several costs), and the router
+skipped passes 12 to 14. The antenna check
+after routing found 0 net and 0 pin violations, so no repair pass ran, and
+``5_2_route.odb`` was written at 49% utilization.
 
 4. First Pass
 =============
@@ -241,11 +254,9 @@ candidate. It was not tried.
 8. Not Finished
 ===============
 
-When this record was written the router was in its seventh pass, the
-second on guide tiles. The sixth, on guide tiles, took 48 minutes on one
-thread (50 minutes of processor time) for 40 to 19 violations. The timing
-ECO, finish, GDS and sign-off of run 14 had not run, and no routed slack,
-clock figure by corner or power figure exists for it. The route resumes
-from its last saved pass with ``make droute`` in a checkout at commit
-f0582fb or later whose build folder holds run 14's global-route database,
-because the snapshots are kept only while that database's digest matches.
+The sixth pass, the first on guide tiles, took 48 minutes on one thread
+(50 minutes of processor time) for 40 to 19 violations. The timing ECO,
+finish, GDS and sign-off of run 14 had not run when this record was
+written, so no routed slack, clock figure by corner or power figure exists
+for it yet. They start from ``5_2_route.odb`` with ``make route final`` in a
+checkout whose build folder holds run 14's databases.

@@ -31,8 +31,9 @@ routing, DRC, LVS, slew and setup figures describe shorts and detours rather
 than the design. Every failing item of run 10 stands in `signoff/pending`.
 Run 12, the first full route of the current floorplan, was stopped in its
 sixth router iteration, so only its placement, global-route and router
-figures are given. Run 14 routes run 13's flow in saved legs
-(`runs/14_route_legs.rst`) and had not finished when this was written. The
+figures are given. Run 14 routed run 13's flow to 0 router violations
+(`runs/14_route_legs.rst`), but its timing ECO, finish and sign-off have
+not run. The
 ECO revisions have been taken through repair on run 12's global-route
 database only.
 
@@ -195,7 +196,9 @@ The following are known and not yet closed:
   router pass. On the replaced build machine its first five passes took
   63.5, 80, 54, 34 and 20 minutes and left 29,403, 5,056, 3,745, 232 and 40
   violations, and the sixth, the first on guide tiles, took 48 minutes on
-  one thread and left 19. The valid array holds 41% of the first pass's
+  one thread and left 19. The route ended at 0 violations and 0 antenna
+  violations after 16 passes and 5 hours 44 minutes, the first complete
+  route of the block. Its timing ECO, finish, GDS and sign-off have not run. The valid array holds 41% of the first pass's
   violations and all of its worst bins, where the signal pins are densest
   and the tree builder had put three BUFx24 buffers under each of its 576
   clock gates. Half of the 232 and 37 of the 40 lie in two of its bins. A
