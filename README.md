@@ -56,7 +56,7 @@ database only.
 | RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 10 |
 | Static IR drop | within 3% a rail | 1.92% | sign-off, run 10 |
 | Power | reported | 75.6 mW, 49.3 mW of it in the macros | sign-off, run 10 |
-| Routing, DRC, LVS | clean | 72,628 router violations, 4,866 DRC markers, 1,848 shorts after one router pass (run 10); 28 router violations after the fifth iteration, routing unfinished (run 12) | sign-off, run 10; router log, run 12 |
+| Routing, DRC, LVS | clean | 0 router violations and 0 antenna violations after 16 passes, with DRC and LVS not yet run (run 14); 72,628 router violations, 4,866 DRC markers, 1,848 shorts after one router pass (run 10) | router log, run 14; sign-off, run 10 |
 
 Timing and power figures rest on the typical-only fakeram views with a 10%
 derate and are estimates. Runs are listed in `runs/runs.rst`.
