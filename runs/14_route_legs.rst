@@ -251,12 +251,40 @@ wire and 51 ps of setup at global route. A lower density in the valid
 array alone, where the clock-tree stage adds its cells, is the next
 candidate. It was not tried.
 
-8. Not Finished
+8. Timing ECO on the Routed Database
+====================================
+
+``make route`` then ran the fill, the macro clock ECO and the timing ECO on
+the routed database, with extraction at SS. The macro clock ECO found every
+fakeram clock feed free and changed nothing. The timing ECO's own lines are
+below.
+
+.. code-block:: text
+
+   eco timing: before
+   worst slack max 13.8
+   worst slack min -17.0
+   tns max 0.0
+   eco timing: worst register clock slew 120.4 ps, 2 leaf nets over 52.0 ps
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 52 endpoints with hold violations.
+       final |       0 |      48 |            0 |    +0.0% |   5.177 |   0.000 | u_data_b1_m0/u_macro/wd_in[74]
+   [INFO RSZ-0032] Inserted 48 hold buffers.
+
+On extracted wires the routed setup slack is +13.8 ps against +10.5 ps
+from the resizer at global route. The clock-leaf step moved nine registers
+of two leaf nets, the slot clock of line-builder buffer 2 among them, onto
+five new leaf buffers, and hold repair took the worst hold slack from
+-17.0 ps to +5.2 ps with 48 buffers. The stage then reroutes the touched
+nets, and that reroute had not ended when this record was written.
+
+9. Not Finished
 ===============
 
 The sixth pass, the first on guide tiles, took 48 minutes on one thread
-(50 minutes of processor time) for 40 to 19 violations. The timing ECO,
-finish, GDS and sign-off of run 14 had not run when this record was
-written, so no routed slack, clock figure by corner or power figure exists
-for it yet. They start from ``5_2_route.odb`` with ``make route final`` in a
-checkout whose build folder holds run 14's databases.
+(50 minutes of processor time) for 40 to 19 violations. The timing ECO's
+reroute, finish, GDS and sign-off of run 14 had not ended when this record
+was written, so no sign-off figure, clock figure by corner or power figure
+exists for it yet. They continue from ``5_2_route.odb`` with
+``make route final`` in a checkout whose build folder holds run 14's
+databases.
