@@ -231,8 +231,11 @@ The following are known and not yet closed:
   placement estimates. The timing ECO now buffers such leaves on extracted
   wires (86 ps to 51 ps at SS on the estimate), but it has not yet run on a
   routed database.
-- The timing ECO stage (`flow/eco_timing.tcl`) has not yet run through
-  rerouting on a routed database.
+- The timing ECO stage (`flow/eco_timing.tcl`) ran on run 14's routed
+  database: setup +13.8 ps at SS on extracted wires with no repair, two
+  slow clock leaves split onto five leaf buffers, and hold from -17.0 ps to
+  +5.2 ps with 48 buffers. Its reroute, finish and GDS had not ended when
+  this was written.
 - The ECO flow (`flow/eco.mk`) ran through repair on run 12's global-route
   database: ECO A added 174 cells with 22 flops, because the floorplan
   stage's dead-logic sweep had removed the vset_end chain that ECO A reads.
