@@ -4,7 +4,8 @@
 
 # The flow repairs on estimated wires. This stage times the routed database
 # with extracted wires at each corner, repairs what misses, legalizes only
-# the new and resized cells and reroutes the nets whose pins changed.
+# the new and resized cells and takes the wires off the nets whose pins
+# changed. eco_timing_route.tcl then routes those nets again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -13,17 +14,8 @@ set block [ord::get_db_block]
 set setup_margin $::env(UOP_ECO_SETUP_MARGIN_PS)
 set hold_margin  $::env(UOP_ECO_HOLD_MARGIN_PS)
 
-# Extracted wires
-# One rule set serves both corners, so one extraction is read into each.
-proc read_extraction {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source $::env(UOP_ROOT)/flow/eco_timing_common.tcl
+file delete -force $::env(RESULTS_DIR)/5_5_eco_timing.odb
 
 read_extraction
 
@@ -32,30 +24,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Register clock pins over the slew target, by leaf net
-# The limit of 60 ps holds at TT. The slow corner reads about 5 ps more on
-# wire-bound leaves, so the target here leaves that and some margin.
-set slew_target 52.0
-proc slow_leaves {target} {
-  set leaves {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $target} {
-      continue
-    }
-    dict set leaves [[$iterm getNet] getName] [$iterm getNet]
-  }
-  return $leaves
-}
-proc worst_clock_slew {} {
-  set worst 0.0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
 set slow [slow_leaves $slew_target]
 puts [format "eco timing: worst register clock slew %.1f ps, %d leaf nets over %s ps" \
   [worst_clock_slew] [dict size $slow] $slew_target]
@@ -238,22 +206,5 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-puts "eco timing: $changed cells added, resized, moved or removed, [dict size $touched] nets rerouted"
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-read_extraction
-puts "eco timing: after"
-puts [format "eco timing: worst register clock slew %.1f ps" [worst_clock_slew]]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco timing: $changed cells added, resized, moved or removed, [dict size $touched] nets to reroute"
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_timing.odb

@@ -10,6 +10,12 @@ FLOW_THREADS ?= 8
 # and so needs less than the flow's estimates (ps)
 FLOW_ECO_SETUP_MARGIN_PS ?= 5
 FLOW_ECO_HOLD_MARGIN_PS  ?= 5
+# Rounds of the timing ECO on the routed database. Each round times the
+# extracted wires, repairs, reroutes and times again; a round that finds
+# every margin met ends the loop. New nets are timed on estimates until they
+# are routed, so a second round mends what the first one's clock leaves and
+# hold buffers shifted (run 14: hold -13.3 ps after the first round).
+FLOW_ECO_ROUNDS ?= 1 2 3
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it is
 # passed on the command line to take effect.
@@ -53,7 +59,8 @@ $(eval $(call content_stamp,global_place,flow/pins.tcl flow/scan_stitch.tcl))
 $(eval $(call content_stamp,place,flow/fence_release.tcl flow/supply_connect.tcl))
 $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
 $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
-$(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl))
+$(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl flow/eco_timing_common.tcl \
+  flow/eco_timing_route.tcl flow/eco_timing_release.tcl flow/eco/reroute.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 
 .PHONY: FORCE
@@ -109,8 +116,13 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing \
-	  UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS)
+	for round in $(FLOW_ECO_ROUNDS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$round \
+	    UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS) || exit 1; \
+	  test -f $(FLOW_RESULTS)/5_5_eco_timing.odb || break; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_route_$$round || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_7_eco_timing_release_$$round || exit 1; \
+	done
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish

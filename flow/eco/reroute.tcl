@@ -1,0 +1,168 @@
+# ============================================================================
+# reroute.tcl : routing of the nets without wires on a routed database
+# ============================================================================
+
+# Sourced by the ECO stages after their edits. The nets without wires are
+# routed globally, then in detail while every routed net is held as fixed
+# special wiring, and the held nets are released in a later session.
+
+# Global route of the nets without wires
+# The global router works on the nets that change while it is in
+# incremental mode. Each unrouted net is reconnected at one pin to mark it.
+proc route_open_nets {block tag} {
+  global_route -start_incremental
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr unrouted
+  }
+  global_route -end_incremental
+  puts "$tag: $unrouted nets routed globally"
+}
+
+# Held nets
+# The detailed router, run on a routed block, routes again every net that
+# has wires in each region of its first pass, not only the nets without
+# wires. Each routed net is therefore held while it runs: its shapes are
+# copied into special wiring, which the router keeps as fixed, and the net
+# is marked special. Its own wiring is detached from it, since the router
+# removes the wiring of special nets when it writes its result.
+# Segments are copied with their extensions, so the special shapes are
+# truncated at their ends (shape type STRIPE). The router stops on a special
+# net with global-route guides, and crashes on a special net's pins when it
+# writes their access points, so a held net also loses its guides, which no
+# later stage reads, and its cell pins for the time of the route (its ports
+# stay: the router crashes on a port without a net). The pins are listed in
+# the file pin_file, one per line: net, then WIRE and the wiring's number, or
+# ITERM and the pin's name.
+proc hold_routed_nets {block pin_file} {
+  set held 0
+  set shapes 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set file [open $pin_file w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          set dx [expr {[$shape xMax] - [$shape xMin]}]
+          set dy [expr {[$shape yMax] - [$shape yMin]}]
+          set direction [expr {$dx >= $dy ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] STRIPE $direction
+        }
+        incr shapes
+      }
+    }
+    set wire [$net getWire]
+    puts $file [list [$net getName] WIRE [$wire getId]]
+    $wire detach
+    foreach iterm [$net getITerms] {
+      puts $file [list [$net getName] ITERM [$iterm getName]]
+      $iterm disconnect
+    }
+    $net setSpecial
+    $net clearGuides
+    incr held
+  }
+  close $file
+  puts "held $held routed nets as special wiring ($shapes shapes)"
+}
+
+# Release, in a session of its own: the router keeps watching the database
+# after it has run, and removing the special wiring in its session crashes.
+proc release_held_nets {block pin_file tag} {
+  set released {}
+  set file [open $pin_file]
+  while {[gets $file line] >= 0} {
+    lassign $line name kind item
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      error "$tag: held net $name not found"
+    }
+    if {$kind eq "WIRE"} {
+      set wire [odb::dbWire_getWire $block $item]
+      if {$wire eq "NULL" || [$net getWire] ne "NULL"} {
+        error "$tag: wire $item of held net $name not found, or the net has wires"
+      }
+      $wire attach $net
+    } else {
+      set term [$block findITerm $item]
+      if {$term eq "NULL" || [$term getNet] ne "NULL"} {
+        error "$tag: pin $item of held net $name not found or not free"
+      }
+      $term connect $net
+    }
+    dict set released $name $net
+  }
+  close $file
+  dict for {name net} $released {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      error "$tag: special net [$net getName] of type [$net getSigType] left after release"
+    }
+  }
+  puts "$tag: [dict size $released] held nets released"
+}
+
+# Nets without wires
+proc count_open_nets {block} {
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  return $open
+}
+
+# Detailed route
+# The routed nets are held while the router runs, and the caller writes the
+# database with them held for release_held_nets in a later session. A stop
+# on a pin without an access point (DRT-1231) names the pin.
+proc reroute_detailed {block route_args route_log pin_file tag} {
+  hold_routed_nets $block $pin_file
+  if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      puts "$tag: pin $pin has no access point"
+    }
+    error "$tag: detailed_route stopped: $message"
+  }
+  set open [count_open_nets $block]
+  puts "$tag: $open nets without wires after detailed routing"
+  if {$open > 0} {
+    error "$tag: $open nets left without wires"
+  }
+}

@@ -1,0 +1,40 @@
+# ============================================================================
+# eco_timing_common.tcl : timing procedures of the timing ECO stages
+# ============================================================================
+
+# Extracted wires
+# One rule set serves both corners, so one extraction is read into each.
+proc read_extraction {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Register clock pins over the slew target, by leaf net
+# The limit of 60 ps holds at TT. The slow corner reads about 5 ps more on
+# wire-bound leaves, so the target here leaves that and some margin.
+set slew_target 52.0
+proc slow_leaves {target} {
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $target} {
+      continue
+    }
+    dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return $leaves
+}
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}

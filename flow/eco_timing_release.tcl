@@ -1,0 +1,37 @@
+# ============================================================================
+# eco_timing_release.tcl : release of the held nets, fill and report
+# ============================================================================
+
+# Gives the held nets their wiring and pins back, fills the rows again,
+# reports timing on extracted wires and writes 5_route.odb. The release
+# runs before the timing libraries are read, so that the timer does not
+# follow each pin as it is joined again.
+source $::env(SCRIPTS_DIR)/load.tcl
+set input $::env(RESULTS_DIR)/5_6_eco_timing_route.odb
+if {![file exists $input]} {
+  puts "eco timing release: nothing to release"
+  exit
+}
+read_db $input
+set block [ord::get_db_block]
+source $::env(UOP_ROOT)/flow/eco/reroute.tcl
+release_held_nets $block $::env(RESULTS_DIR)/5_6_eco_timing_held.txt "eco timing release"
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Timing
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+source $::env(UOP_ROOT)/flow/eco_timing_common.tcl
+read_extraction
+puts "eco timing release: after"
+puts [format "eco timing release: worst register clock slew %.1f ps" [worst_clock_slew]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
