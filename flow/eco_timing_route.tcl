@@ -15,8 +15,14 @@ if {![file exists $input]} {
   exit
 }
 read_db $input
+source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 source $::env(UOP_ROOT)/flow/eco/reroute.tcl
+
+# The repair's own incremental global route can leave a changed net without
+# guides (run 14, second round: a net that a new hold buffer joined), so
+# the nets without wires are routed globally again.
+route_open_nets $block "eco timing route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {

@@ -7,26 +7,74 @@
 # special wiring, and the held nets are released in a later session.
 
 # Global route of the nets without wires
-# The global router works on the nets that change while it is in
-# incremental mode. Each unrouted net is reconnected at one pin to mark it.
+# In a session that starts from a saved database, the incremental global
+# route gave a marked net no guides (run 14: no demand at all), while a full
+# global route takes 13 s here and writes guides for every net. Only the
+# nets without wires use them: the held nets lose theirs while the detailed
+# router runs.
 proc route_open_nets {block tag} {
-  global_route -start_incremental
   set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-      continue
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
-      continue
-    }
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr unrouted
   }
-  global_route -end_incremental
-  puts "$tag: $unrouted nets routed globally"
+  global_route
+  puts "$tag: $unrouted nets without wires routed globally"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      local_guides $block $net $tag
+    }
+  }
+}
+
+# Guides of a local net
+# A net without wires that the global router leaves without guides (run 14,
+# second timing ECO round, incremental global route: a net that a new hold
+# buffer joined, whose three pins lie within 3 um), if it spans at most
+# 30 um, gets the guides that the global router gives a local net: M1 and
+# M2 at each pin's global-route cell, and M2 and M3 over the pins' bounding
+# box.
+proc local_guides {block net tag} {
+  set tech [ord::get_db_tech]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set step [expr {int(0.57 * [$block getDbUnitsPerMicron] + 0.5)}]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "$tag: pin [$iterm getName] of [$net getName] has no shape"
+    }
+    lappend cells [list [expr {$x / $step}] [expr {$y / $step}]]
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    error "$tag: [$net getName] has neither wires nor global-route guides, and a port"
+  }
+  set xs [lsort -integer [lmap cell $cells {lindex $cell 0}]]
+  set ys [lsort -integer [lmap cell $cells {lindex $cell 1}]]
+  set x1 [expr {[lindex $xs 0] * $step}]
+  set y1 [expr {[lindex $ys 0] * $step}]
+  set x2 [expr {([lindex $xs end] + 1) * $step}]
+  set y2 [expr {([lindex $ys end] + 1) * $step}]
+  if {$x2 - $x1 > 30 * [$block getDbUnitsPerMicron] || $y2 - $y1 > 30 * [$block getDbUnitsPerMicron]} {
+    error "$tag: [$net getName] has neither wires nor global-route guides and spans over 30 um"
+  }
+  foreach cell $cells {
+    lassign $cell cx cy
+    set box [odb::Rect]
+    $box init [expr {$cx * $step}] [expr {$cy * $step}] [expr {($cx + 1) * $step}] [expr {($cy + 1) * $step}]
+    odb::dbGuide_create $net $m1 $m2 $box 0
+    odb::dbGuide_create $net $m2 $m3 $box 0
+  }
+  set box [odb::Rect]
+  $box init $x1 $y1 $x2 $y2
+  odb::dbGuide_create $net $m2 $m2 $box 0
+  odb::dbGuide_create $net $m3 $m3 $box 0
+  puts "$tag: [$net getName] had no global-route guides and gets local ones"
 }
 
 # Held nets
@@ -163,6 +211,19 @@ proc reroute_detailed {block route_args route_log pin_file tag} {
   set open [count_open_nets $block]
   puts "$tag: $open nets without wires after detailed routing"
   if {$open > 0} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+          lappend pins [$iterm getName]
+        }
+        foreach bterm [$net getBTerms] {
+          lappend pins [$bterm getName]
+        }
+        puts "$tag: [$net getName] has no wires, pins $pins"
+      }
+    }
     error "$tag: $open nets left without wires"
   }
 }
