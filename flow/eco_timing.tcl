@@ -130,8 +130,15 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
 
 # Endpoints that repair left
 # Repair can stop with hold endpoints that it does not mend (RSZ-0064), such
-# as scan inputs whose capture clock is late. Each gets HB4 cells in front of
-# its own pin, while its setup slack allows, until it meets the margin.
+# as scan inputs whose capture clock is late. Repair also times on its own
+# estimates: in run 14's third round it read a fakeram input at -2.0 ps as
+# +5.1 ps and changed nothing. The extraction is therefore read again for
+# the nets that it still describes, and each endpoint under the margin, a
+# macro input too, gets HB4 cells in front of its own pin, placed at the
+# pin, while its setup slack allows, until it meets the margin.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
 set mended 0
 for {set round 0} {$round < 6} {incr round} {
   set names {}
@@ -144,11 +151,10 @@ for {set round 0} {$round < 6} {incr round} {
     if {[llength $pin] != 1} {
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock] || [get_property $pin slack_max] < 60 + $setup_margin} {
+    if {[get_property $pin slack_max] < 60 + $setup_margin} {
       continue
     }
-    lassign [$inst getLocation] x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended

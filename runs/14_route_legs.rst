@@ -25,9 +25,11 @@ database after every pass (the router's ``snapshot`` debug level with
 ``detailed_route_debug -snapshot_dir``) and for a DRC report of every pass,
 the first included. Snapshots are kept in a folder for each leg, keyed to
 the digest of the global-route database. A ``make droute`` after a stop
-loads the newest snapshot and routes on. The router then counts the saved
-wires as initial routing, so its first three passes only check them, and
-the repair passes follow.
+loads the newest snapshot and routes on. On gcd the router then counted the
+saved wires as initial routing and its first passes ended near the
+snapshot's count; on this block a first pass over a routed database routes
+every net in each region again (section 9), so a resumed leg of this block
+is untried. Run 14's route ran in one leg.
 
 On the platform's gcd design a route capped after pass 1 (9 violations)
 and resumed in a second leg ended at 0 violations. The resumed leg first
@@ -254,10 +256,10 @@ candidate. It was not tried.
 8. Timing ECO on the Routed Database
 ====================================
 
-``make route`` then ran the fill, the macro clock ECO and the timing ECO on
-the routed database, with extraction at SS. The macro clock ECO found every
-fakeram clock feed free and changed nothing. The timing ECO's own lines are
-below.
+``make route`` at commit f0582fb ran the fill, the macro clock ECO and the
+timing ECO on the routed database, with extraction at SS. The macro clock
+ECO found every fakeram clock feed free and changed nothing. The timing
+ECO's own lines are below.
 
 .. code-block:: text
 
@@ -275,16 +277,105 @@ On extracted wires the routed setup slack is +13.8 ps against +10.5 ps
 from the resizer at global route. The clock-leaf step moved nine registers
 of two leaf nets, the slot clock of line-builder buffer 2 among them, onto
 five new leaf buffers, and hold repair took the worst hold slack from
--17.0 ps to +5.2 ps with 48 buffers. The stage then reroutes the touched
-nets, and that reroute had not ended when this record was written.
+-17.0 ps to +5.2 ps on its own estimates with 48 buffers, touching 104
+nets.
 
-9. Not Finished
-===============
+9. Rerouting on a Routed Database
+=================================
 
-The sixth pass, the first on guide tiles, took 48 minutes on one thread
-(50 minutes of processor time) for 40 to 19 violations. The timing ECO's
-reroute, finish, GDS and sign-off of run 14 had not ended when this record
-was written, so no sign-off figure, clock figure by corner or power figure
-exists for it yet. They continue from ``5_2_route.odb`` with
-``make route final`` in a checkout whose build folder holds run 14's
-databases.
+The stage then ran the detailed router on the database with those 104
+nets unrouted. Its first pass did not behave as a repair of 104 nets:
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.
+   elapsed time = 00:05:18, memory = 18646.70 (MB).
+   Completing 20% with 0 violations.
+   elapsed time = 00:11:46, memory = 32651.07 (MB).
+   Completing 30% with 1330406 violations.
+   elapsed time = 00:14:56, memory = 39746.74 (MB).
+
+Its first batch of workers, a quarter of the block, left 1,330,406
+violations at 40 GB, against 7,255 after the same batch of the full route
+from global route. Both runs of the stage reached that point, and the
+second was stopped there. Three trials found the cause:
+
+- The plain routed database ``5_2_route.odb`` with the wires of 12 nets
+  removed stopped in the first pass with DRT-1231 (no access point) on the
+  scan-enable pin of ``u_xbar_slice3/skid_uop1[78]``, a net that still had
+  its wires. So the first pass was routing nets with wires.
+- The router's source: a net with wires counts as initial routing, and in
+  the first three passes such nets are left out where the worker collects
+  nets by pins and by guides, but not where it collects them by the wire
+  shapes inside its region. Each worker thus routed every net with a shape
+  in it again, against the wires left outside its region.
+- The same removal on the platform's gcd ended at 4 violations, so the
+  effect depends on the block; on this block the rerouted nets did not
+  meet their old wires at the worker edges.
+
+``flow/eco/reroute.tcl`` now holds every routed net while the router runs.
+Its shapes, read with ``dbWirePathItr`` and so with their extensions, are
+copied into special wiring with truncated ends, its wiring is detached from
+it, its cell pins are disconnected and its guides cleared, and the net is
+marked special. The router keeps special wiring as fixed and routes only
+the nets without wires. Each of these steps answers a stop seen on gcd: the
+router stops on a special net with guides (DRT-0218), removes the wiring of
+special nets when it writes its result, and crashes on a special net's cell
+pins when it writes their access points and on a port without a net. A
+later session attaches the wiring again, connects the pins from a list and
+removes the special wiring, because removing it in the router's own session
+crashed. On gcd, 10 removed nets routed to 0 violations and the 421 held
+nets came back with the same wiring, entry for entry.
+
+With the nets held, the same 104 nets routed on run 14 as below (12
+threads, 72,903 nets held as 1,571,811 shapes).
+
+============ ========== ======== =========
+Pass         Violations Minutes  Memory GB
+============ ========== ======== =========
+0            161        4.3      17.1
+1            10         5.4      17.3
+2            4          0.3      17.2
+3 (guides)   3          0.4      17.2
+4 (guides)   3          0.4      17.2
+5 (stubborn) 0          0.6      17.0
+============ ========== ======== =========
+
+The router took 11 minutes with pin access (1 minute), and the stage ended
+with no net without wires. It is now three scripts: repair
+(``flow/eco_timing.tcl``), route (``flow/eco_timing_route.tcl``) and release
+with fill and extracted timing (``flow/eco_timing_release.tcl``), and the
+functional ECO's route stage is split the same way.
+
+10. Rounds
+==========
+
+Timed again on extracted wires after the first round, hold was -13.3 ps:
+the new clock-leaf buffers had been timed on wire-load estimates (EST-0027),
+and their real wires made the late capture clock later still, at the
+registers that they had taken over (``scan_in[17]`` into
+``u_rp_if/u_req_sync/q``, and cracker outputs into line-builder buffer 2).
+``make route`` therefore runs up to three rounds (``FLOW_ECO_ROUNDS``) until
+a round finds every margin met. The rounds on run 14 were each run as the
+recipe runs them, stage by stage.
+
+ROUNDS_TABLE
+
+In the second round the repair's incremental global route left one changed
+net (``u_line_builder/_02110_``, joined by a new hold buffer, three pins
+within 3 um) without guides, and the router left it without wires. The
+stage now names such nets and fails, routes the nets without wires with a
+full global route (13 s on this block; the incremental global route in a
+session started from a saved database gave a marked net no demand at all),
+and gives a net still without guides that spans at most 30 um the guides of
+a local net. The second round's route used the last of these.
+
+In the third round the repair read the fakeram input ``wd_in[49]`` at
+-2.0 ps as +5.1 ps on its own estimates and changed nothing. The stage now
+reads the extraction again after repair, and buffers every endpoint under
+the margin at its pin, macro inputs included.
+
+11. Not Finished
+================
+
+NOT_FINISHED

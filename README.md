@@ -112,8 +112,18 @@ The router saves its database after every pass under
 `build/flow/results/asap7/uop_cache/base/drt_snapshots` (one folder per leg,
 with the DRC report of each pass). A `make droute` after a stopped route
 resumes from the last saved pass, provided the global route is unchanged,
-so a route longer than one working session can be finished in legs. The first
-three passes of a resumed leg only re-check the saved wires.
+so a route longer than one working session can be finished in legs. A
+resumed leg was tried on the platform's gcd only: on this block the
+router's first pass on a routed database routes every net in each region
+again (`runs/14_route_legs.rst`, section 9), so a resumed leg of this block
+may start far worse than its snapshot.
+
+The ECO stages reroute on a routed database with every routed net held as
+fixed special wiring (`flow/eco/reroute.tcl`), so that the router routes
+only the nets without wires; a later session gives the held nets their
+wiring and pins back. `make route` runs the timing ECO in up to three
+rounds (`FLOW_ECO_ROUNDS`), each timing the extracted wires, repairing,
+rerouting and timing again.
 
 ### Own checks
 
