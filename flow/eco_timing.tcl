@@ -17,7 +17,8 @@ set hold_margin  $::env(UOP_ECO_HOLD_MARGIN_PS)
 source $::env(UOP_ROOT)/flow/eco_timing_common.tcl
 file delete -force $::env(RESULTS_DIR)/5_5_eco_timing.odb
 
-read_extraction
+# Extracted wires, from eco_timing_extract.tcl
+read_extracted_spef
 
 puts "eco timing: before"
 report_worst_slack -max -digits 1
@@ -136,9 +137,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
 # the nets that it still describes, and each endpoint under the margin, a
 # macro input too, gets HB4 cells in front of its own pin, placed at the
 # pin, while its setup slack allows, until it meets the margin.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
-}
+read_extracted_spef
 set mended 0
 for {set round 0} {$round < 6} {incr round} {
   set names {}

@@ -4,13 +4,22 @@
 
 # Extracted wires
 # One rule set serves both corners, so one extraction is read into each.
+# The extraction drops the router's patches from every wire (run 14's first
+# sign-off: 28,642 M2 minimum-area and 23,804 V1 enclosure markers), so it
+# runs only in a session that writes no database afterwards:
+# eco_timing_extract.tcl before the repair, and eco_timing_release.tcl after
+# it has written 5_route.odb.
 proc read_extraction {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco.spef
   write_spef $spef
+  read_extracted_spef
+}
+
+proc read_extracted_spef {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
   }
 }
 

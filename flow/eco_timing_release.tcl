@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Gives the held nets their wiring and pins back, fills the rows again,
-# reports timing on extracted wires and writes 5_route.odb. The release
+# writes 5_route.odb and reports timing on extracted wires. The release
 # runs before the timing libraries are read, so that the timer does not
 # follow each pin as it is joined again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -21,6 +21,10 @@ release_held_nets $block $::env(RESULTS_DIR)/5_6_eco_timing_held.txt "eco timing
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The database is written before the extraction, which drops the router's
+# patches from the wires.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # Timing
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -33,5 +37,3 @@ puts [format "eco timing release: worst register clock slew %.1f ps" [worst_cloc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

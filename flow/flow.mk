@@ -60,7 +60,7 @@ $(eval $(call content_stamp,place,flow/fence_release.tcl flow/supply_connect.tcl
 $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
 $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
 $(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl flow/eco_timing_common.tcl \
-  flow/eco_timing_route.tcl flow/eco_timing_release.tcl flow/eco/reroute.tcl))
+  flow/eco_timing_route.tcl flow/eco_timing_release.tcl flow/eco_timing_extract.tcl flow/eco/reroute.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 
 .PHONY: FORCE
@@ -117,6 +117,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sh
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco
 	for round in $(FLOW_ECO_ROUNDS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_extract_$$round || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$round \
 	    UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS) || exit 1; \
 	  test -f $(FLOW_RESULTS)/5_5_eco_timing.odb || break; \
