@@ -14,8 +14,9 @@ FLOW_ECO_HOLD_MARGIN_PS  ?= 5
 # extracted wires, repairs, reroutes and times again; a round that finds
 # every margin met ends the loop. New nets are timed on estimates until they
 # are routed, so a second round mends what the first one's clock leaves and
-# hold buffers shifted (run 14: hold -13.3 ps after the first round).
-FLOW_ECO_ROUNDS ?= 1 2 3
+# hold buffers shifted (run 14: hold -13.3 ps after the first round, and
+# met after the fourth).
+FLOW_ECO_ROUNDS ?= 1 2 3 4
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it is
 # passed on the command line to take effect.

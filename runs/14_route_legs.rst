@@ -359,7 +359,25 @@ registers that they had taken over (``scan_in[17]`` into
 a round finds every margin met. The rounds on run 14 were each run as the
 recipe runs them, stage by stage.
 
-ROUNDS_TABLE
+Each row gives the stage's own lines: slack at SS (setup) and at the
+worst corner (hold) on extracted wires before and after the round, and
+what the round changed.
+
+===== ================ ======================================== =================== ================
+Round Before (ps)      Repair                                   Route               After (ps)
+===== ================ ======================================== =================== ================
+1     +13.8 / -17.0    2 slow clock leaves split (7 BUFx12),    104 nets, 161 to 0  +12.5 / -13.3
+                       48 hold buffers; 55 cells changed        in 6 passes
+2     +12.5 / -13.3    1 resized, 1 hold buffer; 14 cells       28 nets, 53 to 0    +12.6 / -2.0
+                       changed with the legalizer's moves
+3     +12.6 / -2.0     nothing: repair read -2.0 ps as +5.1 ps  2 nets, 0           +12.6 / -1.9
+4     +12.6 / -1.9     2 HB4 cells at the pins left under the   4 nets, 4 to 0      +7.3 / +5.1
+                       margin, one a fakeram input
+===== ================ ======================================== =================== ================
+
+The worst register clock slew at SS was 120.4 ps before the first round
+and 49.9 ps after it. Setup fell from +12.6 ps to +7.3 ps in the fourth
+round; the path was not read.
 
 In the second round the repair's incremental global route left one changed
 net (``u_line_builder/_02110_``, joined by a new hold buffer, three pins
