@@ -31,7 +31,9 @@ puts [format "eco timing: worst register clock slew %.1f ps, %d leaf nets over %
 
 set setup_miss [expr {[worst_slack -max] < $setup_margin}]
 set hold_miss  [expr {[worst_slack -min] < $hold_margin}]
-if {!$setup_miss && !$hold_miss && [dict size $slow] == 0} {
+set slew_misses [sta::max_slew_violation_count]
+puts "eco timing: $slew_misses pins over their slew limit"
+if {!$setup_miss && !$hold_miss && $slew_misses == 0 && [dict size $slow] == 0} {
   puts "eco timing: every margin is met, nothing changed"
   exit
 }
@@ -49,8 +51,14 @@ foreach inst [$block getInsts] {
 # 30 um away are gathered in groups of about 15 um across, and each group
 # gets a buffer of its own at its centre. A trunk buffer beside the driver
 # feeds those buffers, so that the leaf keeps only its near registers.
+# Port registers stay on their leaf: the two buffers would put them past the
+# port-register skew limit (run 14's first sign-off: u_rp_if/u_req_sync/q
+# 85.0 ps from the mean at SS, limit 58.8 ps).
 set reach [expr {30 * [$block getDbUnitsPerMicron]}]
 set split 0
+if {[dict size $slow] > 0} {
+  set port_cells [port_register_cells]
+}
 dict for {name net} $slow {
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -69,6 +77,10 @@ dict for {name net} $slow {
     }
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    if {[dict exists $port_cells [[$iterm getInst] getName]]} {
+      puts "eco timing: port register [[$iterm getInst] getName] stays on $name"
       continue
     }
     set placed 0
@@ -126,6 +138,11 @@ dict for {name net} $slow {
 # are left out.
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+# Slew and capacitance first: run 14's first sign-off read 204 pins over the
+# 0.32 ns limit at SS (worst 1.05 ns in the decode queue) on routed wires.
+if {$slew_misses > 0} {
+  repair_design -verbose
+}
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 

@@ -47,3 +47,30 @@ proc worst_clock_slew {} {
   }
   return $worst
 }
+
+# Port registers, as scripts/clock_report.tcl counts them: the registers that
+# an input reaches or an output comes from, without the clock gates, the
+# reset and scan paths. Their clock arrival is bound by the port-register
+# skew limit.
+proc port_register_cells {} {
+  set quiet {core_rst_n rp_rst_n scan_en}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_name $port]
+    if {$name ni $quiet && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set cells {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                       [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
+    dict set cells [get_full_name $cell] 1
+  }
+  return $cells
+}

@@ -37,3 +37,4 @@ puts [format "eco timing release: worst register clock slew %.1f ps" [worst_cloc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+puts "eco timing release: [sta::max_slew_violation_count] pins over their slew limit"
