@@ -393,7 +393,70 @@ In the third round the repair read the fakeram input ``wd_in[49]`` at
 reads the extraction again after repair, and buffers every endpoint under
 the margin at its pin, macro inputs included.
 
-11. Not Finished
-================
+11. Sign-off
+============
 
-NOT_FINISHED
+The four rounds, ``do-finish`` and ``do-gds`` ran stage by stage as the
+recipes of commit 11a0ea9 run them, and the sign-off command judged the
+final database with ``signoff run signoff/uop_cache.toml -D work=...
+--record`` in 58 minutes beside the ECO runs. Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL uop_cache (not signed off): 22 passed; failed: slack; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slack group failed only on the pending row of run 10, under which
+nothing failed any more. Its figures, with the worst path of each:
+
+========= ========== ========== ==========================================================
+Corner    Setup (ps) Hold (ps)  Worst setup path
+========= ========== ========== ==========================================================
+SS        +7.3       +11.8      ``u_line_builder/state[2]`` to ``u_data_b1_m1`` ``wd_in[49]``
+TT        +190.3     +11.0      ``ren_ready`` to the clock gate of deliver's skid 1
+FF        +262.9     +5.1       as at TT
+========= ========== ========== ==========================================================
+
+Routed setup at SS is +7.3 ps against +10.5 ps from the resizer at global
+route; before the timing ECO the extracted figure was +13.8 ps.
+
+- Clocks: clock slew 47.9 ps at TT (limit 60 ps), mean clock arrival 607 ps at
+  SS with registers spread over 191 ps, and 2 of 1,431 port registers over
+  the 58.8 ps port-skew limit at SS (85.0 ps) and TT (65.6 ps), both at
+  ``u_rp_if/u_req_sync/q``, which the first round had moved onto two new
+  leaf buffers. ``make own-checks``: 40 chains shift 12,929 flops, SLVT
+  14.2%, utilization 49.2%, and the clock report passes at both corners.
+- Power 74.8 mW at TT on the workload (49.2 mW in the macros, 13.4 mW
+  clock), IR drop 1.91% on VSS and 1.77% on VDD. These rest on the
+  typical-only fakeram views and are estimates.
+- Electrical: 204 pins over the 0.32 ns slew limit at SS, 87 at TT and 91
+  at FF, worst 1.05 ns at ``u_decode_queue/_7269_/C``. The timing ECO did
+  not repair slew.
+- Routing and DRC: 28,642 M2 and 2,268 M3 minimum-area markers, 5,554 M3,
+  1,468 M4 and 934 M2 corner-spacing markers, and in the deck 23,804 V1
+  enclosure markers (V1.M2.EN.2). The command's note reads "no wire has a
+  patch: extract_parasitics drops them". A sample of 5,000 nets held 5,895
+  patches in ``5_2_route.odb`` and none after the timing ECO's first
+  repair, which had extracted in the session that then wrote its database.
+- LVS: 0 shorts and 0 opens of 73,238 nets, but 7 wire pieces of the
+  database are missing from the GDS. Each is a short M2 segment at a via
+  (``u_decode_queue/_0107_`` at 262.19 2.04 um, ``u_decode_queue/_1175_``,
+  ``u_valid_array/_02404_``, ``net15565``, ``net17623``). Their cause was
+  not found.
+
+12. Fixes and Rerun
+===================
+
+Three causes were fixed in the flow after this sign-off. The extraction
+now runs in ``flow/eco_timing_extract.tcl``, which writes only the SPEF, and
+the release stage writes ``5_route.odb`` before it extracts (commit
+992b688). Port registers stay on their clock leaf, and the repair runs
+``repair_design`` before ``repair_timing`` whenever pins are over their slew
+limit (commit 80754db). A rerun of ``make final`` from run 14's routed
+database with these fixes was under way when this record was written, so
+none of them has been through a sign-off run yet.
+
+ECO A was made on this final database before the fixes: its compare gave 2
+cells and no flop, the held-net router routed its 4 new nets to 0
+violations, and its release counted 2 cells added and none moved. ECO A+B
+gave 38 cells with 2 flops and 6 removed at its compare. Both start from a
+database without patches.

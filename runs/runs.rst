@@ -31,6 +31,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 12   run 11 from a clean checkout   detail rt.  --        --         --       0         28    71,846 cells, 49%
 13   vset_end chain kept            global rt.  +10.5     0.0        +15.0    0         --    71,002 cells, 49%
 14   run 13, route in saved legs    detail rt.  --        --         --       0         0     71,002 cells, 49%
+14   timing ECO rounds, sign-off    final       +7.3      0.0        +5.1     0         26410 71,073 cells, 49.2%
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -58,5 +59,8 @@ repair at global route (usage 21.9%, 1,032,732 um of global wire against run
 12's 1,090,416 um, 388 hold cells). Run 14 (``runs/14_route_legs.rst``)
 rebuilds run 13 on a replaced, slower machine and routes it in saved legs;
 up to global route it gave run 13's figures, and its router ended at 0
-violations after 16 passes. Run 10 is the run recorded in
-``runs/signoff.csv``.
+violations after 16 passes. Its second row is the sign-off command's on the
+final database after four rounds of the timing ECO (flow of commit 11a0ea9,
+run stage by stage); its DRC column counts the judged DRC markers, which
+come from router patches that the timing ECO's extraction had dropped.
+Run 14's sign-off is the run recorded in ``runs/signoff.csv``.

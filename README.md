@@ -22,41 +22,44 @@ and below the second row. Routing pictures are kept in the run records.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that measured it. The design is **not signed off**. Runs 08
-and 10 went from `make route final` to GDS with the detailed router stopped
-after its first pass, and the whole sign-off command ran on each in both
-modes at SS, TT and FF (`runs/08_first_signoff.rst`,
-`runs/10_wide_channels.rst`). Their layouts are dirty by intent, so the
-routing, DRC, LVS, slew and setup figures describe shorts and detours rather
-than the design. Every failing item of run 10 stands in `signoff/pending`.
-Run 12, the first full route of the current floorplan, was stopped in its
-sixth router iteration, so only its placement, global-route and router
-figures are given. Run 14 routed run 13's flow to 0 router violations
-(`runs/14_route_legs.rst`), but its timing ECO, finish and sign-off have
-not run. The
-ECO revisions have been taken through repair on run 12's global-route
-database only.
+figure and the run that measured it. The design is **not signed off**. Run 14
+is the first complete route of the block: its router ended at 0 violations,
+and four rounds of the timing ECO, the finish, the GDS and the whole sign-off
+command followed on its database (commit 11a0ea9's flow, run stage by stage
+and judged with `signoff run signoff/uop_cache.toml -D work=...`; see
+`runs/14_route_legs.rst`). That sign-off passed timing at every corner and
+mode, clock slew, IR drop, power, equivalence, the bench, coverage, the
+mutants and 22 checks in all, but not routing, DRC, LVS, port-register skew
+and pin slew. The routing and DRC markers come from the timing ECO, whose
+extraction dropped the router's patches from every wire, and the port skew
+from its clock-leaf split; both causes are fixed in the flow (commits
+992b688 and 80754db) and a rerun from run 14's routed database was under
+way when this was written. Every failing item stands in `signoff/pending`.
+The ECO revisions were made on run 14's final database (ECO A: 2 cells
+added, none moved), but inherit its missing patches, and have not been
+through sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 10 |
-| Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 10 |
-| Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 10 |
-| Core clock 1.176 ns, setup at SS | WNS at least 0 | -5.1 ps at global route (run 11, own timing run); -138.6 ps (87 endpoints) after one router pass (run 10) | runs 10, 11 |
-| Hold at every corner | at least 0 | -55.2 ps FF (18 endpoints), -11.4 ps SS (1), on scan inputs of gated line-builder slots | sign-off, run 10 |
-| Port registers from the mean arrival | 5% of the period (58.8 ps) | 40.2 ps | sign-off, run 10 |
-| Clock slew | at most 60 ps | 66.7 ps at TT on 5 registers | sign-off, run 10 |
-| Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,341 placed | sign-off, run 10 |
-| Utilization, macros counted | 45% at placement | 45.1% placed, 49% at global route | run 12 |
-| Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | floorplan, runs 11 and 12 |
-| SLVT share | at most 28% of cells | 14.3% | `make own-checks`, run 10 |
-| Scan chains | 40, at most 400 flops | 40 chains shift 12,907 flops | `make own-checks`, run 10 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 10 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | sign-off, run 10 |
-| RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 10 |
-| Static IR drop | within 3% a rail | 1.92% | sign-off, run 10 |
-| Power | reported | 75.6 mW, 49.3 mW of it in the macros | sign-off, run 10 |
-| Routing, DRC, LVS | clean | 0 router violations and 0 antenna violations after 16 passes, with DRC and LVS not yet run (run 14); 72,628 router violations, 4,866 DRC markers, 1,848 shorts after one router pass (run 10) | router log, run 14; sign-off, run 10 |
+| Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 14 |
+| Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 14 |
+| Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 14 |
+| Core clock 1.176 ns, setup at SS | WNS at least 0 | +7.3 ps (u_line_builder/state[2] to a fakeram write input); +190.3 ps at TT, +262.9 ps at FF | sign-off, run 14 |
+| Hold at every corner | at least 0 | +11.8 ps SS, +11.0 ps TT, +5.1 ps FF | sign-off, run 14 |
+| Port registers from the mean arrival | 5% of the period (58.8 ps) | 85.0 ps at SS, 65.6 ps at TT, 53.2 ps at FF, at u_rp_if/u_req_sync/q, which the timing ECO moved onto new leaf buffers (fixed in the flow, not rerun) | sign-off, run 14 |
+| Clock slew | at most 60 ps | 47.9 ps at TT | sign-off, run 14 |
+| Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,073 placed | sign-off, run 14 |
+| Utilization, macros counted | 45% at placement | 45.1% placed (run 12), 49.2% final | runs 12 and 14 |
+| Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | sign-off, run 14 |
+| SLVT share | at most 28% of cells | 14.2% | `make own-checks`, run 14 |
+| Scan chains | 40, at most 400 flops | 40 chains shift 12,929 flops | `make own-checks`, run 14 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 14 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | sign-off, run 14 |
+| RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 14 |
+| Static IR drop | within 3% a rail | 1.91% (VSS), 1.77% (VDD) | sign-off, run 14 |
+| Power | reported | 74.8 mW at TT, 49.2 mW of it in the macros, 13.4 mW clock | sign-off, run 14 |
+| Pin slew | at most 0.32 ns | 204 pins over at SS, worst 1.05 ns in the decode queue (slew repair added to the timing ECO, not rerun) | sign-off, run 14 |
+| Routing, DRC, LVS | clean | router: 0 violations after 16 passes; sign-off: 28,642 M2 minimum-area and other markers and 23,804 V1 enclosure markers from the patches that the timing ECO's extraction dropped (fixed, not rerun); LVS 0 shorts and 0 opens, 7 M2 wire pieces missing from the GDS | router log and sign-off, run 14 |
 
 Timing and power figures rest on the typical-only fakeram views with a 10%
 derate and are estimates. Runs are listed in `runs/runs.rst`.
@@ -202,19 +205,37 @@ a failing test. Coverage joins CI from this commit on.
 
 The following are known and not yet closed:
 
-- Run 14 routes run 13's flow in legs that save the database after every
-  router pass. On the replaced build machine its first five passes took
-  63.5, 80, 54, 34 and 20 minutes and left 29,403, 5,056, 3,745, 232 and 40
-  violations, and the sixth, the first on guide tiles, took 48 minutes on
-  one thread and left 19. The route ended at 0 violations and 0 antenna
-  violations after 16 passes and 5 hours 44 minutes, the first complete
-  route of the block. Its timing ECO, finish, GDS and sign-off have not run. The valid array holds 41% of the first pass's
-  violations and all of its worst bins, where the signal pins are densest
-  and the tree builder had put three BUFx24 buffers under each of its 576
-  clock gates. Half of the 232 and 37 of the 40 lie in two of its bins. A
-  placement density of 0.35 in place of 0.45 took every bin under the
-  router's worst pin density but cost 51 ps of setup at global route
-  (`runs/14_route_legs.rst`).
+- Run 14 routed run 13's flow to 0 violations and 0 antenna violations in
+  one leg of 16 passes and 5 hours 44 minutes on the replaced build machine
+  (first five passes: 29,403, 5,056, 3,745, 232 and 40 violations), the
+  first complete route of the block. The valid array holds 41% of the first
+  pass's violations and all of its worst bins, where the signal pins are
+  densest and the tree builder had put three BUFx24 buffers under each of
+  its 576 clock gates. A placement density of 0.35 in place of 0.45 took
+  every bin under the router's worst pin density but cost 51 ps of setup at
+  global route (`runs/14_route_legs.rst`).
+- Run 14's sign-off (`signoff/pending`) failed routing and DRC on patches
+  that the timing ECO's extraction had dropped from every wire, port-register
+  skew at SS and TT at a register that the timing ECO had moved onto new
+  clock-leaf buffers, and pin slew (204 pins over 0.32 ns at SS, worst
+  1.05 ns in the decode queue). The flow now extracts in sessions that write
+  no database, keeps port registers on their leaf and repairs slew in the
+  timing ECO; these fixes have not yet been through a sign-off run. LVS
+  found 0 shorts and 0 opens, but 7 short M2 wire pieces of the database
+  (at vias, on nets such as `u_decode_queue/_0107_`) are missing from the
+  GDS, and their cause was not found.
+- On a routed database, the detailed router's first pass routes every net
+  with a shape in each of its regions again, not only the nets without
+  wires. On run 14 it left 1,330,406 violations after a quarter of the
+  block for 104 changed nets. The ECO stages therefore hold every routed
+  net as fixed special wiring while the router runs (`flow/eco/reroute.tcl`),
+  which routed the same nets to 0 violations in 11 minutes. A resumed
+  router leg (`make droute` after a stop) meets the same first pass and is
+  untried on this block.
+- The timing ECO needed four rounds on run 14 (hold -17.0, -13.3, -2.0,
+  -1.9, then +5.1 ps): new nets are timed on estimates until they are
+  routed, and in the third round the repair read a fakeram input at -2.0 ps
+  as +5.1 ps. `make route` now allows four rounds.
 - Once 100 violations or fewer remain, the router builds each worker from
   the whole global-route guide of a net in a violation. Such workers held
   run 12's fourth to sixth passes on one thread for 40 to 50 minutes each.
@@ -224,8 +245,7 @@ The following are known and not yet closed:
   and 28 after the fifth, where a few workers held each iteration on one
   thread for 40 to 50 minutes. It was stopped in the sixth iteration (27
   violations) to free memory for run 13's first router pass
-  (`runs/12_clean_route.rst`). No routed database of the current flow has
-  been through sign-off, so the sign-off figures above are run 10's.
+  (`runs/12_clean_route.rst`).
 - Of the 3,244 clock delay buffers of the balancing hook (run 12), 152 sit
   over 50 um, and up to 136.6 um, from the buffer that drives them. They sit
   at the clock gate or leaf buffer that they delay, so the long wire is
@@ -236,23 +256,13 @@ The following are known and not yet closed:
   under each small clock gate in place of its three BUFx24 buffers removed
   1,518 of them but needed 648 more delay buffers and lost 13 ps of setup at
   global route, so it was not kept (`runs/14_route_legs.rst`).
-- At the clock tree stage, the registers of decode-queue slots 0 and 20 lie
-  up to 92 um from their leaf buffer and read 82 ps of clock slew at TT with
-  placement estimates. The timing ECO now buffers such leaves on extracted
-  wires (86 ps to 51 ps at SS on the estimate), but it has not yet run on a
-  routed database.
-- The timing ECO stage (`flow/eco_timing.tcl`) ran on run 14's routed
-  database: setup +13.8 ps at SS on extracted wires with no repair, two
-  slow clock leaves split onto five leaf buffers, and hold from -17.0 ps to
-  +5.2 ps with 48 buffers. Its reroute, finish and GDS had not ended when
-  this was written.
-- The ECO flow (`flow/eco.mk`) ran through repair on run 12's global-route
-  database: ECO A added 174 cells with 22 flops, because the floorplan
-  stage's dead-logic sweep had removed the vset_end chain that ECO A reads.
-  The chain is now kept, and with it the compare gives two cells. ECO A+B
-  added 44 cells, 2 flops and 16 renamed registers. Both passed `equiv` and
-  `frozen` at that stage. Routing, finish and GDS of the ECO revisions, their
-  sign-off and their views have not run.
+- The ECO flow (`flow/eco.mk`) ran on run 14's final database before the
+  patch fix: ECO A added 2 cells and moved none, and routed its 4 new nets
+  to 0 violations with the held-net router. ECO A+B's compare gave 38 cells
+  with 2 flops and 6 removed, and its route was running when this was
+  written. Both inherit the base's missing patches, neither has been through
+  sign-off (a first ECO A sign-off, run from the wrong folder, could not find
+  its patched bench and was stopped), and their views have not been written.
 
 - The set-pipeline model keeps a miss at the head of the outcome queue until its
   install ends. The RTL takes it off when the cracker starts the block; that
