@@ -301,5 +301,8 @@ Revision   Target               Folder                 Database
 The cells that each ECO adds and moves are listed by its compare stage
 (``eco_2_compare.rpt``), and the sign-off of the revision judges their sum
 against 300. On trial databases of the base at global route, ECO A gave two
-cells and ECO A+B 44 cells with 2 flops and 16 renamed registers. The counts
-on the routed base are given with the release.
+cells and ECO A+B 44 cells with 2 flops and 16 renamed registers. On run
+14's routed and finished base, ECO A added 2 cells and moved none, and ECO
+A+B's compare gave 38 cells with 2 flops and 6 cells removed; that base
+still lacked its router patches, so these revisions are trials, and the
+counts of the release will be given with it.
