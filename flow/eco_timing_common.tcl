@@ -48,28 +48,23 @@ proc worst_clock_slew {} {
   return $worst
 }
 
-# Port registers, as scripts/clock_report.tcl counts them: the registers that
-# an input reaches or an output comes from, without the clock gates, the
-# reset and scan paths. Their clock arrival is bound by the port-register
-# skew limit.
+# Port registers: the registers that an input reaches or an output comes
+# from, without the clock gates and the reset and scan-enable paths. Unlike
+# scripts/clock_report.tcl this counts the chain ends at scan_in and
+# scan_out, as the sign-off command does (run 14: u_rp_if/u_req_sync/q, a
+# chain's first register, was over its port-skew limit). Their clock
+# arrival is bound by the port-register skew limit.
 proc port_register_cells {} {
   set quiet {core_rst_n rp_rst_n scan_en}
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    set name [get_name $port]
-    if {$name ni $quiet && ![string match scan_in* $name]} {
+    if {[get_name $port] ni $quiet} {
       lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_name $port]]} {
-      lappend outputs $port
     }
   }
   set cells {}
   foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
-                       [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
+                       [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
     dict set cells [get_full_name $cell] 1
   }
   return $cells
