@@ -451,7 +451,11 @@ now runs in ``flow/eco_timing_extract.tcl``, which writes only the SPEF, and
 the release stage writes ``5_route.odb`` before it extracts (commit
 992b688). Port registers stay on their clock leaf, and the repair runs
 ``repair_design`` before ``repair_timing`` whenever pins are over their slew
-limit (commit 80754db). A rerun of ``make final`` from run 14's routed
+limit (commit 80754db). The port registers include the first and last
+register of each scan chain, since the sign-off command counts
+``u_rp_if/u_req_sync/q``, which only ``scan_in[17]`` and ``scan_en`` reach,
+among its 1,431 port registers (commit 803ba33). A rerun of ``make final``
+from run 14's routed
 database with these fixes was under way when this record was written, so
 none of them has been through a sign-off run yet.
 

@@ -33,7 +33,7 @@ mutants and 22 checks in all, but not routing, DRC, LVS, port-register skew
 and pin slew. The routing and DRC markers come from the timing ECO, whose
 extraction dropped the router's patches from every wire, and the port skew
 from its clock-leaf split; both causes are fixed in the flow (commits
-992b688 and 80754db) and a rerun from run 14's routed database was under
+992b688, 80754db and 803ba33) and a rerun from run 14's routed database was under
 way when this was written. Every failing item stands in `signoff/pending`.
 The ECO revisions were made on run 14's final database (ECO A: 2 cells
 added, none moved), but inherit its missing patches, and have not been
