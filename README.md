@@ -88,7 +88,8 @@ database to the floorplan and scan rules and runs the early sign-off on it.
 A clean-clone run of `.ci/run` with an empty HOME took 1,133 s at commit
 3d1192e, beside a detailed route on 12 threads, and 2,025 s on the slower
 replacement machine at commit 70102ab, beside the clock-tree and global-route
-stages on 12 threads. Other targets:
+stages on 12 threads, and 1,728 s at commit 595aec6, beside a timing ECO
+round on 12 threads and an ECO route on 4. Other targets:
 
 | Target | What it does |
 |---|---|
