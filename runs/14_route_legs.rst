@@ -462,5 +462,8 @@ none of them has been through a sign-off run yet.
 ECO A was made on this final database before the fixes: its compare gave 2
 cells and no flop, the held-net router routed its 4 new nets to 0
 violations, and its release counted 2 cells added and none moved. ECO A+B
-gave 38 cells with 2 flops and 6 removed at its compare. Both start from a
+gave 38 cells with 2 flops and 6 removed at its compare, and the held-net
+router took its 106 unrouted nets from 507 violations to 72, 38, 17, 17 and
+then 12 for four passes. It was killed by the kernel for memory (25 GB) in
+its tenth pass, beside the base's rerun on 12 threads. Both start from a
 database without patches.

@@ -260,8 +260,10 @@ The following are known and not yet closed:
 - The ECO flow (`flow/eco.mk`) ran on run 14's final database before the
   patch fix: ECO A added 2 cells and moved none, and routed its 4 new nets
   to 0 violations with the held-net router. ECO A+B's compare gave 38 cells
-  with 2 flops and 6 removed, and its route was running when this was
-  written. Both inherit the base's missing patches, neither has been through
+  with 2 flops and 6 removed; its route of 106 nets went from 507 to 72,
+  38, 17 and then 12 violations for four passes, and was killed by the
+  kernel for memory (25 GB) in its tenth pass beside the base's rerun. Both
+  inherit the base's missing patches, neither has been through
   sign-off (a first ECO A sign-off, run from the wrong folder, could not find
   its patched bench and was stopped), and their views have not been written.
 
