@@ -457,7 +457,13 @@ register of each scan chain, since the sign-off command counts
 among its 1,431 port registers (commit 803ba33). A rerun of ``make final``
 from run 14's routed
 database with these fixes was under way when this record was written, so
-none of them has been through a sign-off run yet.
+none of them has been through a sign-off run yet. In its first round the
+clock-leaf step kept both registers of the synchronizer on their leaf
+(which then stays slow at 52 ps or more at SS), the stage counted 209 pins
+over their slew limit, ``repair_design`` found 29 slew violations and put
+43 buffers on 29 nets, and hold repair added 47 buffers: 95 cells changed
+and 171 nets to reroute. The held-net router then stood at 2 violations
+from its fifth pass to its twenty-fourth.
 
 ECO A was made on this final database before the fixes: its compare gave 2
 cells and no flop, the held-net router routed its 4 new nets to 0
