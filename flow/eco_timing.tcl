@@ -137,12 +137,14 @@ dict for {name net} $slow {
 # otherwise stay as they are, which this stage would not reroute, so they
 # are left out.
 global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 # Slew and capacitance first: run 14's first sign-off read 204 pins over the
 # 0.32 ns limit at SS (worst 1.05 ns in the decode queue) on routed wires.
+# The hold cells stay out of this repair (the rerun's first round had put an
+# HB1 on a port net as a wire buffer).
 if {$slew_misses > 0} {
   repair_design -verbose
 }
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 

@@ -22,6 +22,7 @@ source $::env(UOP_ROOT)/flow/eco/reroute.tcl
 # The repair's own incremental global route can leave a changed net without
 # guides (run 14, second round: a net that a new hold buffer joined), so
 # the nets without wires are routed globally again.
+unroute_nets_at_changed_cells $block "eco timing route"
 route_open_nets $block "eco timing route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt -verbose 1]

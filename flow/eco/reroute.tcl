@@ -77,6 +77,113 @@ proc local_guides {block net tag} {
   puts "$tag: [$net getName] had no global-route guides and gets local ones"
 }
 
+# Nets over the changed cells
+# A held net is fixed for the router, so where its M1 or M2 wiring crosses a
+# cell that the ECO added or moved, the new pins can be left with no way out
+# (run 14, rerun of the first timing ECO round: a slew-repair BUFx12f placed
+# under a held M2 wire stayed shorted to it from the router's pass 5 to pass
+# 35). The changed cells are the cells whose signal pins all lie on nets
+# without wires: the added and resized cells, not the flops of a split
+# clock leaf, whose data nets keep their wires. Each
+# routed net with an M1 or M2 shape, or a V1 or V2 via, within a row height
+# of such a cell loses its wiring and is routed again with the open nets.
+# Clock nets stay held: routing them again would move the insertion delay
+# of every flop on them.
+proc changed_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc unroute_nets_at_changed_cells {block tag} {
+  set tech [ord::get_db_tech]
+  set halo [expr {int(0.27 * [$block getDbUnitsPerMicron] + 0.5)}]
+  set boxes {}
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $changed [$inst getName]] || ![changed_cell $inst]} {
+        continue
+      }
+      dict set changed [$inst getName] 1
+      set bbox [$inst getBBox]
+      lappend boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
+        [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
+    }
+  }
+  # Bins of 10 um keep the search local
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $box
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[[$via getBottomLayer] getRoutingLevel] > 2} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
+          continue
+        }
+        set sx1 [$shape xMin]
+        set sy1 [$shape yMin]
+        set sx2 [$shape xMax]
+        set sy2 [$shape yMax]
+        for {set bx [expr {$sx1 / $bin}]} {!$hit && $bx <= $sx2 / $bin} {incr bx} {
+          for {set by [expr {$sy1 / $bin}]} {!$hit && $by <= $sy2 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+              continue
+            }
+            foreach box [dict get $bins "$bx,$by"] {
+              lassign $box x1 y1 x2 y2
+              if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend unrouted [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$tag: [dict size $changed] changed cells; [llength $unrouted] routed nets over them lose their wiring"
+  return $unrouted
+}
+
 # Held nets
 # The detailed router, run on a routed block, routes again every net that
 # has wires in each region of its first pass, not only the nets without

@@ -24,6 +24,7 @@ if {$available_gb < $::env(ECO_ROUTE_MIN_FREE_GB)} {
 }
 
 source $::env(UOP_ROOT)/flow/eco/reroute.tcl
+unroute_nets_at_changed_cells $block "eco route"
 route_open_nets $block "eco route"
 
 # Detailed route
