@@ -473,3 +473,56 @@ router took its 106 unrouted nets from 507 violations to 72, 38, 17, 17 and
 then 12 for four passes. It was killed by the kernel for memory (25 GB) in
 its tenth pass, beside the base's rerun on 12 threads. Both start from a
 database without patches.
+
+13. Causes of the Stuck Route and of the Missing GDS Pieces
+===========================================================
+
+The rerun of section 12 stopped with the session, its first round's router
+still at 2 violations in pass 35. The same route from
+``5_5_eco_timing.odb``, capped at 5 passes so that it wrote its report
+(446, then 8 and 2 violations), named both:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:u_valid_array/_06303_ net:net20815
+   	bbox = (119.3980, 35.4060) - (119.4350, 35.4240) on Layer M2
+   violation type: Short
+   	srcs: net:bld_line0\[153\] net:u_refill_pipe/net13378
+   	bbox = (99.2110, 184.8240) - (99.3110, 184.8420) on Layer M2
+
+``net20815`` is driven by ``load_slew20816``, a BUFx12f that
+``repair_design`` placed at 118.746 35.370 um, and ``bld_line0[153]`` now
+reaches ``u_data_b0_m1/wire20782``, a wire buffer placed at 99.198
+184.680 um. In each case a held net's M2 wire (``u_valid_array/_06303_``,
+``u_refill_pipe/net13378``, the latter running from 80 to 113 um along that
+row) crosses the new cell, and a held net does not move. Commit cde6f28
+therefore frees, before the global route of the open nets, every routed
+signal net with an M1 or M2 shape or a V1 or V2 via within one row height
+(0.27 um) of a changed cell, a changed cell being one whose signal pins all
+lie on nets without wires. On ``5_5_eco_timing.odb`` that is 96 changed
+cells and 795 freed nets (16 s); clock nets stay held. The wire buffer was
+an HB1: the hold cells had been allowed before ``repair_design``, and they
+are now allowed only after it.
+
+The 7 M2 pieces missing from run 14's GDS (section 11) come from the same
+extraction that dropped the patches. Where the router ends a wire with a
+3 nm stub of zero extension (``u_decode_queue/_0107_``: ``NEW M2 ( 262197
+2043 0 ) ( 262200 * )`` beside ``NEW M2 ( 262200 2043 ) ( 262341 * )`` in
+``5_2_route.odb``), the database that the extraction session wrote holds
+the two as one path, ``( 262341 2043 ) ... ( 262200 * ) ( 262197 * 0 )``.
+KLayout's DEF reader warns "Joining path (or parts of it) because of
+short-edged begin or end segments" and writes one path that ends at
+262.197 um with no extension, which drops the 9 nm extension of the
+longer segment (262.191 to 262.197 um). Read alone, each form of this one
+net gave:
+
+.. code-block:: text
+
+   one path:  path (262341,2043;262200,2043;262197,2043) w=18 bx=9 ex=0  (262.197,2.034;262.35,2.052)
+   two paths: path (262200,2043;262341,2043) w=18 bx=9 ex=9              (262.191,2.034;262.35,2.052)
+              path (262197,2043;262200,2043) w=18 bx=0 ex=9              (262.197,2.034;262.209,2.052)
+
+The merge log of run 14's GDS has 9 such warnings. Since commit 992b688 no
+session that writes a database extracts, so the router's own form reaches
+the GDS; the rerun's merge log is read for the warning.
