@@ -526,3 +526,37 @@ net gave:
 The merge log of run 14's GDS has 9 such warnings. Since commit 992b688 no
 session that writes a database extracts, so the router's own form reaches
 the GDS; the rerun's merge log is read for the warning.
+
+14. Second Rerun
+================
+
+``make final FLOW_THREADS=12`` in run 14's checkout at commit cde6f28,
+from run 14's routed database (``5_2_route.odb``, 0 violations): fill,
+macro clock ECO, four timing ECO rounds, finish and GDS, 08:00 to 11:40
+UTC. Each round's figures are from its own log lines (slack in ps, on the
+extraction read at the start of the round and after its release).
+
+===== ============= ============ ============= ============== ============================
+Round Setup, hold   Slew misses  Cells, nets   Freed nets     Router violations by pass
+===== ============= ============ ============= ============== ============================
+1     +13.8, -17.0  209          95, 171       735 at 96      3,594 648 396 46 18 18 0
+2     +11.6, -12.3  100          40, 71        262 at 40      ended at 0
+3     +7.0, +3.5    86           6, 12         37 at 6        ended at 0
+4     -27.9, +2.2   86           2, 4          10 at 2        61 13 0
+after +7.0, +5.1    86
+===== ============= ============ ============= ============== ============================
+
+The freed nets of commit cde6f28 let every round's router end at 0; the
+round that stood at 2 violations for 30 passes before now ended in 7. The
+GDS merge log has no "Joining path" warning (run 14's had 9).
+
+The slew misses stop at 86 pins from round 3 on, and ``repair_design``
+reports none of them. All 86 lie on one net, ``u_decode_queue/_2659_``
+(85 loads, 1.05 ns at SS), driven by ``u_decode_queue/_6368_``, an INVx1
+whose input ``net41`` comes from ``u_cracker/_10068__42``, a TIELO cell. The
+net is a constant 1 that synthesis left as an inverted tie across the unit
+boundary; the resizer does not buffer a constant net, while the slew check
+still times the inverter's output. The fix in view is a step of the timing
+ECO that replaces each buffer or inverter driven by a tie cell with the tie
+cell of its output value, which leaves the logic as it is and removes the
+timed arc; it is not in the flow yet.
