@@ -137,6 +137,13 @@ dict for {name net} $slow {
 # otherwise stay as they are, which this stage would not reroute, so they
 # are left out.
 global_route -start_incremental
+# Constants first: an inverter or buffer on a tie cell becomes a tie cell
+# (run 14's second rerun: 86 pins over the slew limit on one such net, which
+# repair_design leaves; replacing the 2 such cells gave 0 on its routed
+# database with extracted wires).
+if {$slew_misses > 0} {
+  replace_tie_driven_cells $block
+}
 # Slew and capacitance first: run 14's first sign-off read 204 pins over the
 # 0.32 ns limit at SS (worst 1.05 ns in the decode queue) on routed wires.
 # The hold cells stay out of this repair (the rerun's first round had put an

@@ -69,3 +69,83 @@ proc port_register_cells {} {
   }
   return $cells
 }
+
+# Buffers and inverters driven by a tie cell
+# Synthesis can leave a constant as a tie cell in one unit that feeds an
+# inverter in another (run 14: u_cracker/_10068__42, a TIELO, into the INVx1
+# u_decode_queue/_6368_, whose output drives 85 loads at 1.05 ns at SS). The
+# resizer does not buffer a constant net, while the slew check times the
+# inverter's output. Each such cell is replaced by the tie cell of its output
+# value at its place, of its own threshold voltage; the logic stays as it
+# is. The wires of the cell's input and output nets are taken off, so that
+# both are routed again. Returns the number of cells replaced.
+proc replace_tie_driven_cells {block} {
+  set db [ord::get_db]
+  set found {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF|HB)[^_]*_ASAP7_75t_([A-Z]+)$} $master_name -> kind vt]} {
+      continue
+    }
+    set in_net NULL
+    set out_net NULL
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set in_net $net
+      } elseif {[$iterm isOutputSignal]} {
+        set out_net $net
+      }
+    }
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+      continue
+    }
+    set value ""
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+        if {[string match TIEHI* $driver]} {
+          set value 1
+        } elseif {[string match TIELO* $driver]} {
+          set value 0
+        }
+      }
+    }
+    if {$value eq ""} {
+      continue
+    }
+    if {$kind eq "INV"} {
+      set value [expr {!$value}]
+    }
+    lappend found [list $inst $in_net $out_net $value $vt]
+  }
+  set count 0
+  foreach item $found {
+    lassign $item inst in_net out_net value vt
+    set tie_name [expr {$value ? "TIEHIx1_ASAP7_75t_$vt" : "TIELOx1_ASAP7_75t_$vt"}]
+    set tie_master [$db findMaster $tie_name]
+    if {$tie_master eq "NULL"} {
+      error "eco timing: tie cell $tie_name not found"
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    foreach net [list $in_net $out_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set tie [odb::dbInst_create $block $tie_master eco_tie_$count]
+    $tie setOrient $orient
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    [$tie findITerm [expr {$value ? "H" : "L"}]] connect $out_net
+    puts "eco timing: $name, driven by a tie cell, replaced by $tie_name eco_tie_$count on [$out_net getName]"
+    incr count
+  }
+  return $count
+}
