@@ -22,32 +22,31 @@ and below the second row. Routing pictures are kept in the run records.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that measured it. The design is **not signed off**. Run 14
-is the first complete route of the block: its router ended at 0 violations,
-and four rounds of the timing ECO, the finish, the GDS and the whole sign-off
-command followed on its database (commit 11a0ea9's flow, run stage by stage
-and judged with `signoff run signoff/uop_cache.toml -D work=...`; see
-`runs/14_route_legs.rst`). That sign-off passed timing at every corner and
-mode, clock slew, IR drop, power, equivalence, the bench, coverage, the
-mutants and 22 checks in all, but not routing, DRC, LVS, port-register skew
-and pin slew. The routing and DRC markers come from the timing ECO, whose
-extraction dropped the router's patches from every wire, and the port skew
-from its clock-leaf split; both causes are fixed in the flow (commits
-992b688, 80754db and 803ba33) and a rerun from run 14's routed database was under
-way when this was written. Every failing item stands in `signoff/pending`.
-The ECO revisions were made on run 14's final database (ECO A: 2 cells
-added, none moved), but inherit its missing patches, and have not been
-through sign-off.
+figure and the run that measured it. The design is **not signed off**. The
+figures come from run 14's second rerun: run 14's routed database (router at
+0 violations) taken through fill, four timing ECO rounds, finish and GDS by
+`make final` at commit cde6f28, and judged with `signoff run
+signoff/uop_cache.toml -D work=...` (`runs/14_route_legs.rst`, sections 13
+and 14). That sign-off passed 23 checks, among them timing at every corner
+and mode, port-register skew, clock slew, LVS (0 shorts, 0 opens, every
+database wire in the GDS), IR drop, power, equivalence, the bench, coverage
+and the mutants. Open: 94 routing markers and 3 DRC markers near the timing
+ECO's rerouted nets (not yet diagnosed), and 86 pins over the slew limit on
+one constant net, whose fix (commit 10ec8a2) has not been through a routed
+round. The lvs and clocks checks fail only because their pending rows now
+match nothing, and those rows are removed. Every open item stands in
+`signoff/pending`. The run was made stage by stage, not from a clean
+checkout, so it is not a release.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 14 |
 | Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 14 |
 | Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 14 |
-| Core clock 1.176 ns, setup at SS | WNS at least 0 | +7.3 ps (u_line_builder/state[2] to a fakeram write input); +190.3 ps at TT, +262.9 ps at FF | sign-off, run 14 |
-| Hold at every corner | at least 0 | +11.8 ps SS, +11.0 ps TT, +5.1 ps FF | sign-off, run 14 |
-| Port registers from the mean arrival | 5% of the period (58.8 ps) | 85.0 ps at SS, 65.6 ps at TT, 53.2 ps at FF, at u_rp_if/u_req_sync/q, which the timing ECO moved onto new leaf buffers (fixed in the flow, not rerun) | sign-off, run 14 |
-| Clock slew | at most 60 ps | 47.9 ps at TT | sign-off, run 14 |
+| Core clock 1.176 ns, setup at SS | WNS at least 0 | +7.0 ps; +189.2 ps at TT, +260.9 ps at FF | sign-off, run 14 second rerun |
+| Hold at every corner | at least 0 | +12.6 ps SS, +11.9 ps TT, +5.1 ps FF | sign-off, run 14 second rerun |
+| Port registers from the mean arrival | 5% of the period (58.8 ps) | 31.8 ps at SS, 26.8 ps at TT, 30.0 ps at FF (u_rp_if/u_req_sync/q at SS and TT) | sign-off, run 14 second rerun |
+| Clock slew | at most 60 ps | 48.2 ps at TT | sign-off, run 14 second rerun |
 | Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,073 placed | sign-off, run 14 |
 | Utilization, macros counted | 45% at placement | 45.1% placed (run 12), 49.2% final | runs 12 and 14 |
 | Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | sign-off, run 14 |
@@ -56,10 +55,10 @@ through sign-off.
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 14 |
 | Line and branch coverage | 90% | 99.8% and 99.6% | sign-off, run 14 |
 | RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 14 |
-| Static IR drop | within 3% a rail | 1.91% (VSS), 1.77% (VDD) | sign-off, run 14 |
-| Power | reported | 74.8 mW at TT, 49.2 mW of it in the macros, 13.4 mW clock | sign-off, run 14 |
-| Pin slew | at most 0.32 ns | 204 pins over at SS, worst 1.05 ns in the decode queue (slew repair added to the timing ECO, not rerun) | sign-off, run 14 |
-| Routing, DRC, LVS | clean | router: 0 violations after 16 passes; sign-off: 28,642 M2 minimum-area and other markers and 23,804 V1 enclosure markers from the patches that the timing ECO's extraction dropped (fixed, not rerun); LVS 0 shorts and 0 opens, 7 M2 wire pieces missing from the GDS | router log and sign-off, run 14 |
+| Static IR drop | within 3% a rail | 1.91% | sign-off, run 14 second rerun |
+| Power | reported | 74.7 mW at TT, 13.4 mW of it clock (macro power from typical-only views: an estimate) | sign-off, run 14 second rerun |
+| Pin slew | at most 0.32 ns | 86 pins over at each corner, all on the constant net u_decode_queue/_2659_ (1.05 ns at SS); tie-cell replacement in the timing ECO from commit 10ec8a2 gave 0 on this database's extracted wires, not yet routed | sign-off, run 14 second rerun |
+| Routing, DRC, LVS | clean | router: 0 at the end of each ECO round; sign-off: 94 routing markers (corner spacing, end-of-line) and 3 DRC markers (M2.S.6, M4.S.2) on 124 of 620 windows; LVS 0 shorts, 0 opens, no wire missing | router logs and sign-off, run 14 second rerun |
 
 Timing and power figures rest on the typical-only fakeram views with a 10%
 derate and are estimates. Runs are listed in `runs/runs.rst`.
@@ -215,16 +214,19 @@ The following are known and not yet closed:
   its 576 clock gates. A placement density of 0.35 in place of 0.45 took
   every bin under the router's worst pin density but cost 51 ps of setup at
   global route (`runs/14_route_legs.rst`).
-- Run 14's sign-off (`signoff/pending`) failed routing and DRC on patches
-  that the timing ECO's extraction had dropped from every wire, port-register
-  skew at SS and TT at a register that the timing ECO had moved onto new
-  clock-leaf buffers, and pin slew (204 pins over 0.32 ns at SS, worst
-  1.05 ns in the decode queue). The flow now extracts in sessions that write
-  no database, keeps port registers on their leaf and repairs slew in the
-  timing ECO; these fixes have not yet been through a sign-off run. LVS
-  found 0 shorts and 0 opens, but 7 short M2 wire pieces of the database
-  (at vias, on nets such as `u_decode_queue/_0107_`) are missing from the
-  GDS, and their cause was not found.
+- Run 14's first sign-off failed routing and DRC on patches that the timing
+  ECO's extraction had dropped, port-register skew, pin slew, and LVS on 7
+  M2 pieces missing from the GDS. Extraction now runs in sessions that write
+  no database, which also keeps the router's wire form that KLayout reads
+  whole (the re-encoded form lost 6 nm of M2 at 7 stubs). The second rerun's
+  sign-off passed LVS and port skew; it left 94 routing and 3 DRC markers
+  near the rerouted nets, which the router's last passes read as 0 (the
+  held special wiring may be judged differently; not yet diagnosed), and 86
+  slew misses on one tie-driven net, fixed in the flow but not yet routed.
+- In the timing ECO route, a held net's M2 wire over a new cell kept 2
+  shorts for 30 passes. Nets with M1 or M2 shapes within a row height of a
+  changed cell are now freed and routed again (735 nets at 96 cells in the
+  first round); every round then routed to 0.
 - On a routed database, the detailed router's first pass routes every net
   with a shape in each of its regions again, not only the nets without
   wires. On run 14 it left 1,330,406 violations after a quarter of the
