@@ -559,4 +559,27 @@ boundary; the resizer does not buffer a constant net, while the slew check
 still times the inverter's output. The fix in view is a step of the timing
 ECO that replaces each buffer or inverter driven by a tie cell with the tie
 cell of its output value, which leaves the logic as it is and removes the
-timed arc; it is not in the flow yet.
+timed arc. Commit 10ec8a2 adds it to the timing ECO; on this rerun's
+routed database with its extracted wires it replaced 2 cells
+(``u_decode_queue/_6368_`` and ``u_line_builder/_13817_``) and the slew
+count went from 86 to 0. It has not been through a routed round.
+
+Sign-off of the second rerun, from the main checkout with
+``-D work=`` this run's work folder (46 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 483 s
+   FAIL  lvs          7 of 8 items passed, 757 s
+           fail pending/*: nothing fails under the pending row uop_cache:lvs: remove the row
+   OPEN  drc          3 of 5 items passed, 1670 s
+   OPEN  routing      5 of 17 items passed, 1982 s
+   FAIL  clocks       16 of 17 items passed, 2744 s
+           fail pending/*: nothing fails under the pending row uop_cache:clocks: remove the row
+   SIGNOFF FAIL uop_cache (not signed off): 23 passed; failed: lvs, clocks; open: routing, drc, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lvs and clocks rows were removed from the pending list. The 94 routing
+markers (32 M2, 13 M4 and 4 M3 corner spacing; 33 end-of-line keep-out,
+9 end-of-line spacing, 3 metal spacing) and the 3 DRC markers were read
+as 0 by the router's last passes of each round; they were not diagnosed
+before the session ended.
