@@ -9,7 +9,7 @@ SIGNOFF_OUT    := build/signoff
 SIGNOFF_ARGS   ?=
 PYTHON         ?= python3
 
-.PHONY: all ci ci-signoff bench cases cases-check model picture picture-units signoff
+.PHONY: all ci ci-signoff bench cases cases-check model picture picture-units script-tests signoff
 
 all: ci
 
@@ -36,7 +36,11 @@ bench:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
-ci: cases-check four-state ci-signoff ci-flow
+# Reading of the router checker's report by the flow's repair
+script-tests:
+	openroad -threads 1 -no_init -no_splash -exit tests/drc_report_test.tcl
+
+ci: cases-check script-tests four-state ci-signoff ci-flow
 
 # ----------------------------------------------------------------------------
 # Sign-off of the final database

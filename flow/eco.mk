@@ -82,7 +82,8 @@ $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/compare.sha,flow/eco/compare.py))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/edit.sha,flow/eco/edit.tcl flow/legalize_wrap.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/repair.sha,flow/eco/repair.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/route.sha,flow/eco/route.tcl flow/eco/reroute.tcl))
-$$(eval $$(call eco_stamp,$$($(1)_STAMPS)/release.sha,flow/eco/release.tcl flow/eco/reroute.tcl))
+$$(eval $$(call eco_stamp,$$($(1)_STAMPS)/release.sha,flow/eco/release.tcl flow/eco/reroute.tcl \
+  flow/drc_check.tcl flow/drc_route.tcl flow/drc_release.tcl flow/eco_timing_common.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/final.sha,flow/final_prepare.tcl))
 
 # Design file of the patched tree for sign-off
@@ -123,8 +124,11 @@ $$($(1)_RESULTS)/eco_4_repair.odb: $$($(1)_RESULTS)/eco_3_edit.odb $$($(1)_STAMP
 $$($(1)_RESULTS)/eco_5_route.odb: $$($(1)_RESULTS)/eco_4_repair.odb $$($(1)_STAMPS)/route.sha
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_5_route
 
+# The release is followed by the base flow's repair after the router
+# checker (flow/flow.mk).
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/eco_5_route.odb $$($(1)_STAMPS)/release.sha
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/release.tcl RUN_LOG_NAME_STEM=eco_6_release
+	$$(call drc_repair,$$($(1)_ORFS),$$($(1)_RESULTS))
 
 # Fill, final report and GDS as in the base flow
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/final.sha

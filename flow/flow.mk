@@ -17,6 +17,12 @@ FLOW_ECO_HOLD_MARGIN_PS  ?= 5
 # hold buffers shifted (run 14: hold -13.3 ps after the first round, and
 # met after the fourth).
 FLOW_ECO_ROUNDS ?= 1 2 3 4
+# Passes of the repair after the router checker (flow/drc_check.tcl). The
+# routes of the ECO stages hold every other net as fixed wiring, and the
+# router does not judge every rule between a fixed shape and its own wire;
+# each pass checks the released wires and routes the nets of the markers
+# again. A last check always runs and its report is the stage's record.
+FLOW_DRC_PASSES ?= 1 2 3
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it is
 # passed on the command line to take effect.
@@ -62,7 +68,21 @@ $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
 $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
 $(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl flow/eco_timing_common.tcl \
   flow/eco_timing_route.tcl flow/eco_timing_release.tcl flow/eco_timing_extract.tcl flow/eco/reroute.tcl))
+$(eval $(call content_stamp,drc,flow/drc_check.tcl flow/drc_route.tcl flow/drc_release.tcl \
+  flow/eco/reroute.tcl flow/eco_timing_common.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
+
+# Repair after the router checker, on RESULTS/5_route.odb in place
+# $(1) ORFS command of the revision, $(2) its results folder
+define drc_repair
+	for pass in $(FLOW_DRC_PASSES) final; do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_check.tcl RUN_LOG_NAME_STEM=5_8_drc_check_$$pass UOP_DRC_PASS=$$pass || exit 1; \
+	  test "$$pass" = final && break; \
+	  test -s $(2)/5_8_drc_nets.txt || break; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_route.tcl RUN_LOG_NAME_STEM=5_9_drc_route_$$pass UOP_DRC_PASS=$$pass || exit 1; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_release.tcl RUN_LOG_NAME_STEM=5_9_drc_release_$$pass UOP_DRC_PASS=$$pass || exit 1; \
+	done
+endef
 
 .PHONY: FORCE
 FORCE:
@@ -113,8 +133,9 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	  UOP_DRT_SNAPSHOTS=drt_snapshots
 
 # The ECO steps rewrite 5_route.odb in place, so the recipe copies it again
-# from the routed database first and can be repeated.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+# from the routed database first and can be repeated. Its result is kept as
+# 5_7_timing.odb, from which the checker's repair starts.
+$(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco
 	for round in $(FLOW_ECO_ROUNDS); do \
@@ -125,6 +146,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sh
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_route_$$round || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_7_eco_timing_release_$$round || exit 1; \
 	done
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_7_timing.odb $(FLOW_STAMPS)/drc.sha
+	cp $(FLOW_RESULTS)/5_7_timing.odb $@
+	$(call drc_repair,$(ORFS),$(FLOW_RESULTS))
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish

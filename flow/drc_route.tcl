@@ -1,0 +1,38 @@
+# ============================================================================
+# drc_route.tcl : routing again of the nets in the checker's markers
+# ============================================================================
+
+# Removes the wiring of the nets that drc_check.tcl listed and routes them
+# with every other net held as fixed special wiring (flow/eco/reroute.tcl),
+# as the ECO stages route their own nets. Both nets of a spacing marker are
+# routed again where both are signal nets, so that the router judges the
+# pair as two wires of its own. Writes 5_9_drc_route.odb with the nets held;
+# drc_release.tcl releases them.
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+source $::env(UOP_ROOT)/flow/eco/reroute.tcl
+set tag "drc route $::env(UOP_DRC_PASS)"
+file delete -force $::env(RESULTS_DIR)/5_9_drc_route.odb
+
+set names {}
+set file [open $::env(RESULTS_DIR)/5_8_drc_nets.txt]
+while {[gets $file name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "$tag: net $name not found or without wires"
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend names $name
+}
+close $file
+puts "$tag: [llength $names] nets lose their wiring"
+
+# The ECO stages route with the fill removed; the release places it again.
+remove_fillers
+route_open_nets $block $tag
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_drc_route_$::env(UOP_DRC_PASS).rpt -verbose 1]
+reroute_detailed $block $route_args $::env(LOG_DIR)/5_9_drc_route_$::env(UOP_DRC_PASS)_router.log \
+  $::env(RESULTS_DIR)/5_9_drc_held.txt $tag
+write_db $::env(RESULTS_DIR)/5_9_drc_route.odb

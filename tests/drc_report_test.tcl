@@ -1,0 +1,34 @@
+# ============================================================================
+# drc_report_test.tcl : reading of the router checker's report
+# ============================================================================
+
+# Runs drc_marker_nets (flow/eco/reroute.tcl) on the sample reports of
+# tests/drc_reports without a database: a report with a line of no known
+# form must stop it, an empty one gives no marker, and markers whose
+# sources are no nets give no net to route again. Exits 1 on any miss.
+source [file join [file dirname [info script]] .. flow eco reroute.tcl]
+set dir [file join [file dirname [info script]] drc_reports]
+set misses 0
+
+if {![catch {drc_marker_nets NULL $dir/bad_line.rpt test} message]} {
+  puts "MISS  bad_line.rpt was read without an error"
+  incr misses
+} elseif {![string match "*unread line*" $message]} {
+  puts "MISS  bad_line.rpt stopped for another cause: $message"
+  incr misses
+} else {
+  puts "PASS  bad_line.rpt stops the reader: $message"
+}
+
+foreach {name expected} {empty.rpt 0 no_net.rpt 0} {
+  if {[catch {drc_marker_nets NULL $dir/$name test} nets]} {
+    puts "MISS  $name: $nets"
+    incr misses
+  } elseif {[llength $nets] != $expected} {
+    puts "MISS  $name gave [llength $nets] nets, not $expected"
+    incr misses
+  } else {
+    puts "PASS  $name gives $expected nets"
+  }
+}
+exit [expr {$misses > 0}]
