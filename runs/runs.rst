@@ -64,3 +64,9 @@ final database after four rounds of the timing ECO (flow of commit 11a0ea9,
 run stage by stage); its DRC column counts the judged DRC markers, which
 come from router patches that the timing ECO's extraction had dropped.
 Run 14's sign-off is the run recorded in ``runs/signoff.csv``.
+
+Run 15 (``runs/15_rebuild.rst``) rebuilds the block from an empty build
+folder on a replaced machine that had lost run 14's databases, and records
+the cause of the routing markers that the router had read as 0, found on
+the platform's gcd design, with the repair after the router checker that
+follows from it.

@@ -1,0 +1,84 @@
+==========================================================
+Run 15: Rebuild and the Repair After the Router Checker
+==========================================================
+
+1. Run
+======
+
+The build machine was replaced again, and its build folders were lost with
+it, run 14's routed and final databases among them. Run 15 rebuilds the
+block from an empty build folder at commit 108b393 with
+``make final FLOW_THREADS=12``, from synthesis on. Its stages up to the
+routed database are those of run 14, so the run also shows whether they
+repeat at a fixed thread count.
+
+2. The Router Checker on gcd
+============================
+
+Run 14's second rerun left 94 routing markers in the sign-off (49 corner
+spacing, 33 end-of-line keep-out, 9 end-of-line spacing, 3 metal spacing)
+where the router's last pass of every timing round read 0. The sign-off's
+routing check runs the router's checker afresh on the database, with fixed
+wires included ('signoff help layout', section routing). The checker is
+``drt::check_drc`` in OpenROAD. Run 14's databases were lost, so the cause
+was sought on the platform's gcd design (ORFS ``designs/asap7/gcd``, stock
+flow to ``5_2_route.odb`` on 3 threads), with the project's held-net procedures
+of ``flow/eco/reroute.tcl``.
+
+- ``5_2_route.odb``, whose router's last pass read 0: 5 markers, an M2
+  corner spacing between ``_126_`` and ``_128_``, and an M3 metal spacing
+  and 3 M3 end-of-line keep-out markers on ``net124`` alone.
+- Every third routed signal net (141 of 431 routed nets) routed again with
+  the 290 others held as fixed special wiring: the router read 30, 13, 7
+  and 0 violations, and the checker on the held database 0 markers.
+- The same database after release: 5 markers. ``net124``'s 4 are as
+  before; a new M2 corner spacing lies between ``net103`` (held) and
+  ``net108`` (routed again); ``_126_``/``_128_`` is gone (``_128_`` was
+  routed again).
+- The 3 nets of these markers routed again with the others held (router:
+  0), then released: 0 markers.
+
+Two findings follow.
+
+- The router does not judge every rule between a fixed shape and a wire of
+  its own. While a net is held, its wires are fixed, the checker passes a
+  pair of fixed shapes without a look, and the corner spacing between the
+  held ``net103`` and the new ``net108`` was not flagged. After release
+  both are regular wires and the checker finds it. The ECO stages of this
+  project hold every routed net, so each of their routes can leave such
+  markers, in the number of the nets that they route: run 14's first
+  timing round routed 735 nets again.
+- Even the stock route, which the router ended at 0, gives the checker 5
+  markers on the written database. Routing the nets of the markers again
+  cleared all of them.
+
+The checker and a detailed route must run in sessions of their own: a
+route started in the session that had run the checker went from 0 to 2,805
+violations and crashed.
+
+3. Repair
+=========
+
+``make route`` now keeps the timing rounds' result as ``5_7_timing.odb``
+and writes ``5_route.odb`` from it through a repair of its own stamp
+(commit 27f81ff). Each pass (``FLOW_DRC_PASSES``, 1 to 3):
+
+- ``flow/drc_check.tcl`` runs the checker on ``5_route.odb`` and lists the
+  signal nets of its markers (routed, not a clock, not special) in
+  ``5_8_drc_nets.txt``. A marker with no such net is named in the log. A
+  report line of no known form stops the stage.
+- ``flow/drc_route.tcl`` removes those nets' wiring and the fill, and routes
+  them with every other net held, as the timing rounds do.
+- ``flow/drc_release.tcl`` releases the held nets, fills, writes
+  ``5_route.odb`` and reports timing on extracted wires.
+
+An empty list ends the passes, and a last check writes
+``5_8_drc_check_final.rpt``. The ECO revisions run the same passes after
+their release. On gcd, through ORFS's ``run`` target with these scripts,
+the first check read 5 markers on ``5_route.odb``, the route of their 3
+nets ended at 0, and the second check read 0. CI reads three sample
+reports (``make script-tests``); the one with an unknown line must stop
+the reader, and does.
+
+Not yet run on this block. Each pass costs a checker run, a held-net route
+and an extraction.

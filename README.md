@@ -93,7 +93,7 @@ round on 12 threads and an ECO route on 4. Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs through the sign-off command |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; `droute` is detailed routing, `route` adds the macro clock ECO and the timing ECO on extracted wires, and `final` writes the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; `droute` is detailed routing, `route` adds the macro clock ECO, the timing ECO on extracted wires and the repair after the router checker, and `final` writes the GDS |
 | `make signoff` | rebuilds every stage of the base and of both ECO revisions whose inputs changed, runs the own checks on each and then the sign-off of all three; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make eco-src-a`, `eco-src-ab` | the patched source trees of the two ECO revisions in `build/eco_a/src` and `build/eco_ab/src` |
 | `make eco_a`, `eco_ab` | the functional ECOs on the routed base, each in `build/eco_a/flow` or `build/eco_ab/flow`, to GDS |
@@ -124,9 +124,16 @@ may start far worse than its snapshot.
 The ECO stages reroute on a routed database with every routed net held as
 fixed special wiring (`flow/eco/reroute.tcl`), so that the router routes
 only the nets without wires; a later session gives the held nets their
-wiring and pins back. `make route` runs the timing ECO in up to three
+wiring and pins back. `make route` runs the timing ECO in up to four
 rounds (`FLOW_ECO_ROUNDS`), each timing the extracted wires, repairing,
-rerouting and timing again.
+rerouting and timing again. The router does not judge every rule between a
+held net and its own new wires, so `make route` and each ECO revision then
+run the router's checker (`drt::check_drc`) on the released wires and route
+the nets of its markers again, in up to three passes (`FLOW_DRC_PASSES`,
+`flow/drc_check.tcl`, `flow/drc_route.tcl`, `flow/drc_release.tcl`); a last
+check report, `5_8_drc_check_final.rpt`, is the stage's record. `make
+script-tests` reads sample checker reports, one of which must stop the
+reader.
 
 ### Own checks
 
@@ -220,9 +227,21 @@ The following are known and not yet closed:
   no database, which also keeps the router's wire form that KLayout reads
   whole (the re-encoded form lost 6 nm of M2 at 7 stubs). The second rerun's
   sign-off passed LVS and port skew; it left 94 routing and 3 DRC markers
-  near the rerouted nets, which the router's last passes read as 0 (the
-  held special wiring may be judged differently; not yet diagnosed), and 86
+  near the rerouted nets, which the router's last passes read as 0, and 86
   slew misses on one tie-driven net, fixed in the flow but not yet routed.
+  On the platform's gcd design the cause of such markers was found: while
+  a net is held as fixed wiring the router does not judge the rules
+  between it and a new wire, and the router's checker finds them once the
+  net is released; the stock route also left 5 markers that its router
+  had read as 0. The flow now runs the checker after the timing rounds
+  and after each ECO's release and routes the nets of its markers again,
+  which took gcd to 0 (`runs/15_rebuild.rst`). It has not yet run on this
+  block.
+- The build machine was replaced and run 14's databases were lost. Run 15
+  rebuilds the block from an empty build folder; a full rebuild takes
+  longer than one working day on this machine (detailed route alone 5
+  hours 44 minutes in run 14, the timing rounds about 3.5 hours), so `make
+  signoff` from a clean checkout has not yet run to its end.
 - In the timing ECO route, a held net's M2 wire over a new cell kept 2
   shorts for 30 passes. Nets with M1 or M2 shapes within a row height of a
   changed cell are now freed and routed again (735 nets at 96 cells in the
