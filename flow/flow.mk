@@ -134,17 +134,35 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 
 # The ECO steps rewrite 5_route.odb in place, so the recipe copies it again
 # from the routed database first and can be repeated. Its result is kept as
-# 5_7_timing.odb, from which the checker's repair starts.
+# 5_7_timing.odb, from which the checker's repair starts. The rounds take
+# hours, so the database after the macro clock ECO and after each round is
+# saved under eco_rounds/, keyed to the routed database and the stage's
+# scripts, and a recipe stopped between rounds resumes after the last
+# saved one.
 $(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco
+	key=$$(cat $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_2_route.odb | sha1sum | cut -c1-16); \
+	saved=$(FLOW_RESULTS)/eco_rounds/$$key; \
+	last=$$(ls $$saved 2>/dev/null | sed -n 's/^round_\([0-9]*\)\.odb$$/\1/p' | sort -n | tail -1); \
+	if [ -n "$$last" ] && [ -f $(FLOW_RESULTS)/5_route.sdc ]; then \
+	  echo "timing ECO: resuming after round $$last from $$saved"; \
+	  cp $$saved/round_$$last.odb $(FLOW_RESULTS)/5_route.odb; \
+	else \
+	  rm -rf $(FLOW_RESULTS)/eco_rounds; mkdir -p $$saved; last=0; \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  cp $(FLOW_RESULTS)/5_route.odb $$saved/round_0.odb; \
+	fi; \
 	for round in $(FLOW_ECO_ROUNDS); do \
+	  test $$round -le $$last && continue; \
+	  test -f $$saved/met && break; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_extract_$$round || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$round \
 	    UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS) || exit 1; \
-	  test -f $(FLOW_RESULTS)/5_5_eco_timing.odb || break; \
+	  if [ ! -f $(FLOW_RESULTS)/5_5_eco_timing.odb ]; then touch $$saved/met; break; fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_route_$$round || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_7_eco_timing_release_$$round || exit 1; \
+	  cp $(FLOW_RESULTS)/5_route.odb $$saved/round_$$round.odb.new && mv $$saved/round_$$round.odb.new $$saved/round_$$round.odb; \
+	  rm -f $$saved/round_$$((round - 1)).odb; \
 	done
 	cp $(FLOW_RESULTS)/5_route.odb $@
 

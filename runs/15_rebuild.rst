@@ -82,3 +82,17 @@ the reader, and does.
 
 Not yet run on this block. Each pass costs a checker run, a held-net route
 and an extraction.
+
+4. Resumable Timing Rounds
+==========================
+
+The four timing rounds took about 3.5 hours in run 14's second rerun, and a
+stop in one of them started them all again from fill. The recipe now saves
+the database after the macro clock ECO and after each round under
+``eco_rounds/``, keyed to the digest of the stage's scripts and of the
+routed database, and a recipe stopped between rounds starts after the last
+saved one (commit of this section). It was tried with stand-in commands for
+the ORFS stages: a stop in the first round's release, then a rerun that
+resumed after the macro clock ECO and ran rounds 1 to 3, the third finding
+every margin met.
+

@@ -126,7 +126,9 @@ fixed special wiring (`flow/eco/reroute.tcl`), so that the router routes
 only the nets without wires; a later session gives the held nets their
 wiring and pins back. `make route` runs the timing ECO in up to four
 rounds (`FLOW_ECO_ROUNDS`), each timing the extracted wires, repairing,
-rerouting and timing again. The router does not judge every rule between a
+rerouting and timing again; the database after each round is saved, and
+a `make route` stopped between rounds resumes after the last saved one.
+The router does not judge every rule between a
 held net and its own new wires, so `make route` and each ECO revision then
 run the router's checker (`drt::check_drc`) on the released wires and route
 the nets of its markers again, in up to three passes (`FLOW_DRC_PASSES`,
