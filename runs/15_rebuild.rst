@@ -12,6 +12,13 @@ block from an empty build folder at commit 108b393 with
 routed database are those of run 14, so the run also shows whether they
 repeat at a fixed thread count.
 
+They do. Global route ended at 16:05, an hour after the start, with
+1,032,732 um of global wire at 21.88% usage and no overflow, 388 hold
+buffers, 71,002 cells, and the resizer's last figures +10.46 ps setup and
++15.0 ps hold: run 13's and run 14's figures exactly. This machine ran the
+clock-tree stage in 953 s (run 14: 1,486 s) and global route in 1,300 s.
+Detailed routing started at 16:05.
+
 2. The Router Checker on gcd
 ============================
 
