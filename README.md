@@ -31,12 +31,17 @@ and 14). That sign-off passed 23 checks, among them timing at every corner
 and mode, port-register skew, clock slew, LVS (0 shorts, 0 opens, every
 database wire in the GDS), IR drop, power, equivalence, the bench, coverage
 and the mutants. Open: 94 routing markers and 3 DRC markers near the timing
-ECO's rerouted nets (not yet diagnosed), and 86 pins over the slew limit on
-one constant net, whose fix (commit 10ec8a2) has not been through a routed
-round. The lvs and clocks checks fail only because their pending rows now
-match nothing, and those rows are removed. Every open item stands in
-`signoff/pending`. The run was made stage by stage, not from a clean
-checkout, so it is not a release.
+ECO's rerouted nets, and 86 pins over the slew limit on one constant net,
+whose fix (commit 10ec8a2) has not been through a routed round. The cause
+of the routing markers was later found on the platform's gcd design, and
+the flow now repairs after the router's checker (commit 27f81ff,
+`runs/15_rebuild.rst`); neither fix has run on this block yet. The lvs and
+clocks checks fail only because their pending rows now match nothing, and
+those rows are removed. Every open item stands in `signoff/pending`. The
+run was made stage by stage, not from a clean checkout, so it is not a
+release. Run 14's databases were lost with its build machine; run 15
+rebuilds the block from an empty build folder and had repeated run 13's
+global route exactly when this table was last written.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
