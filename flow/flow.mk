@@ -68,7 +68,7 @@ $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
 $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
 $(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl flow/eco_timing_common.tcl \
   flow/eco_timing_route.tcl flow/eco_timing_release.tcl flow/eco_timing_extract.tcl flow/eco/reroute.tcl))
-$(eval $(call content_stamp,drc,flow/drc_check.tcl flow/drc_route.tcl flow/drc_release.tcl \
+$(eval $(call content_stamp,drc,flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/drc_release.tcl \
   flow/eco/reroute.tcl flow/eco_timing_common.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 
@@ -76,11 +76,14 @@ $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 # $(1) ORFS command of the revision, $(2) its results folder
 define drc_repair
 	for pass in $(FLOW_DRC_PASSES) final; do \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_check.tcl RUN_LOG_NAME_STEM=5_8_drc_check_$$pass UOP_DRC_PASS=$$pass || exit 1; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_check.tcl RUN_LOG_NAME_STEM=5_8_drc_check_$$pass UOP_DRC_PASS=$$pass \
+	    || { rm -f $(2)/5_route.odb; exit 1; }; \
 	  test "$$pass" = final && break; \
 	  test -s $(2)/5_8_drc_nets.txt || break; \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_route.tcl RUN_LOG_NAME_STEM=5_9_drc_route_$$pass UOP_DRC_PASS=$$pass || exit 1; \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_release.tcl RUN_LOG_NAME_STEM=5_9_drc_release_$$pass UOP_DRC_PASS=$$pass || exit 1; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_route.tcl RUN_LOG_NAME_STEM=5_9_drc_route_$$pass UOP_DRC_PASS=$$pass \
+	    || { rm -f $(2)/5_route.odb; exit 1; }; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_release.tcl RUN_LOG_NAME_STEM=5_9_drc_release_$$pass UOP_DRC_PASS=$$pass \
+	    || { rm -f $(2)/5_route.odb; exit 1; }; \
 	done
 endef
 
@@ -150,7 +153,7 @@ $(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 	  rm -rf $(FLOW_RESULTS)/eco_rounds; mkdir -p $$saved; last=0; \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_macro_clock.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
-	  cp $(FLOW_RESULTS)/5_route.odb $$saved/round_0.odb; \
+	  cp $(FLOW_RESULTS)/5_route.odb $$saved/round_0.odb.new && mv $$saved/round_0.odb.new $$saved/round_0.odb || exit 1; \
 	fi; \
 	for round in $(FLOW_ECO_ROUNDS); do \
 	  test $$round -le $$last && continue; \
@@ -161,13 +164,13 @@ $(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 	  if [ ! -f $(FLOW_RESULTS)/5_5_eco_timing.odb ]; then touch $$saved/met; break; fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_route_$$round || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_7_eco_timing_release_$$round || exit 1; \
-	  cp $(FLOW_RESULTS)/5_route.odb $$saved/round_$$round.odb.new && mv $$saved/round_$$round.odb.new $$saved/round_$$round.odb; \
+	  cp $(FLOW_RESULTS)/5_route.odb $$saved/round_$$round.odb.new && mv $$saved/round_$$round.odb.new $$saved/round_$$round.odb || exit 1; \
 	  rm -f $$saved/round_$$((round - 1)).odb; \
 	done
-	cp $(FLOW_RESULTS)/5_route.odb $@
+	cp $(FLOW_RESULTS)/5_route.odb $@.new && mv $@.new $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_7_timing.odb $(FLOW_STAMPS)/drc.sha
-	cp $(FLOW_RESULTS)/5_7_timing.odb $@
+	cp $(FLOW_RESULTS)/5_7_timing.odb $@.new && mv $@.new $@
 	$(call drc_repair,$(ORFS),$(FLOW_RESULTS))
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha

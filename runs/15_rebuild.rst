@@ -87,6 +87,25 @@ nets ended at 0, and the second check read 0. CI reads three sample
 reports (``make script-tests``); the one with an unknown line must stop
 the reader, and does.
 
+A read-through of the new stages found five faults, all fixed before the
+stage first ran on this block: the last check's report was written only
+when all three passes ran, a failed pass left ``5_route.odb`` newer than its
+inputs, the report reader sat in the file whose digest keys the timing
+rounds (an edit to it would have restarted them), three database copies
+were not atomic, and the repair's route ignored the caps on router passes
+and the ECO revisions' free-memory check. Each pass's check now also writes
+``5_8_drc_check_final.rpt``, a failed pass deletes ``5_route.odb``, the
+reader is ``flow/drc_report.tcl``, copies go through a temporary file, and
+the route reads the same settings as the ECO routes. The gcd loop was run
+again after these changes: 5 markers, 3 nets routed again, then 0 in the
+second check, whose report became the final one.
+
+The repair routes with every other net held, which is the condition that
+leaves such markers, so a pass can leave new ones beside held nets, and a
+marker whose only signal net is a clock net (held, since routing it again
+would move its flops' insertion delay) is never repaired. Markers left after
+the last pass do not stop the flow; the sign-off judges them.
+
 Not yet run on this block. Each pass costs a checker run, a held-net route
 and an extraction.
 
@@ -98,7 +117,7 @@ stop in one of them started them all again from fill. The recipe now saves
 the database after the macro clock ECO and after each round under
 ``eco_rounds/``, keyed to the digest of the stage's scripts and of the
 routed database, and a recipe stopped between rounds starts after the last
-saved one (commit of this section). It was tried with stand-in commands for
+saved one (commit 1ccfa09). It was tried with stand-in commands for
 the ORFS stages: a stop in the first round's release, then a rerun that
 resumed after the macro clock ECO and ran rounds 1 to 3, the third finding
 every margin met.
