@@ -2,15 +2,10 @@
 # drc_check.tcl : router checker on the routed database
 # ============================================================================
 
-# Runs the detailed router's checker (drt::check_drc) afresh on 5_route.odb
-# with every wire as the database holds it, and lists the signal nets of its
-# markers in 5_8_drc_nets.txt for drc_route.tcl, and keeps its report as
-# 5_8_drc_check_final.rpt. The held-net route of the
-# ECO stages sees a held net as fixed, and the router's checker does not
-# judge every rule between a fixed shape and a new wire (corner spacing,
-# end-of-line keep-out); this check reads the released wires. An empty list
-# ends the repair. The checker runs in a session of its own, since the
-# router's data would otherwise stay loaded for the route.
+# The held-net routes of the ECO stages leave markers that the router
+# itself does not see (corner spacing and end-of-line rules against a held
+# wire), so the released wires are checked here. The checker must not share
+# a session with a route: a route after it in one session crashed on gcd.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
@@ -28,6 +23,8 @@ if {![file exists $report]} {
 if {$report ne $final} {
   file copy $report $final
 }
+
+# Nets for drc_route.tcl, none once the repair is done
 set nets [drc_marker_nets $block $report $tag]
 set file [open $::env(RESULTS_DIR)/5_8_drc_nets.txt w]
 foreach name $nets {

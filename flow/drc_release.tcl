@@ -2,9 +2,6 @@
 # drc_release.tcl : release of the held nets after the checker's repair
 # ============================================================================
 
-# Gives the held nets their wiring and pins back, fills the rows again and
-# writes 5_route.odb, then reports timing on extracted wires, as
-# eco_timing_release.tcl does after a timing round.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/5_9_drc_route.odb
 set block [ord::get_db_block]

@@ -2,11 +2,8 @@
 # drc_report.tcl : nets in the router checker's markers
 # ============================================================================
 
-# Reads a report of drt::check_drc and returns the signal nets named in its
-# markers that can be routed again: routed, not special, not a clock. A
-# line that is not one of the report's three forms stops the stage, and so
-# does a report without markers that is not empty. The markers are counted
-# by type and layer, and a marker without such a net is named.
+# Only routed signal nets that are neither special nor clocks are returned.
+# A report line of no known form stops the stage.
 proc drc_marker_nets {block report tag} {
   set file [open $report]
   set lines [split [read $file] "\n"]

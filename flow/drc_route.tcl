@@ -2,12 +2,8 @@
 # drc_route.tcl : routing again of the nets in the checker's markers
 # ============================================================================
 
-# Removes the wiring of the nets that drc_check.tcl listed and routes them
-# with every other net held as fixed special wiring (flow/eco/reroute.tcl),
-# as the ECO stages route their own nets. Both nets of a spacing marker are
-# routed again where both are signal nets, so that the router judges the
-# pair as two wires of its own. Writes 5_9_drc_route.odb with the nets held;
-# drc_release.tcl releases them.
+# Both nets of a spacing marker are routed again where both are signal
+# nets, so that the router judges the pair as two wires of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/fastroute.tcl

@@ -2,10 +2,6 @@
 # drc_report_test.tcl : reading of the router checker's report
 # ============================================================================
 
-# Runs drc_marker_nets (flow/drc_report.tcl) on the sample reports of
-# tests/drc_reports without a database: a report with a line of no known
-# form must stop it, an empty one gives no marker, and markers whose
-# sources are no nets give no net to route again. Exits 1 on any miss.
 source [file join [file dirname [info script]] .. flow drc_report.tcl]
 set dir [file join [file dirname [info script]] drc_reports]
 set misses 0
