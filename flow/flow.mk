@@ -22,7 +22,12 @@ FLOW_ECO_ROUNDS ?= 1 2 3 4
 # router does not judge every rule between a fixed shape and its own wire;
 # each pass checks the released wires and routes the nets of the markers
 # again. A last check always runs and its report is the stage's record.
+# The rerouted nets can move timing, so each repair is followed by a timing
+# check on extracted wires, and a miss gets a timing round and a repair
+# again, up to FLOW_DRC_CYCLES times. A miss after the last repair is left
+# to the sign-off.
 FLOW_DRC_PASSES ?= 1 2 3
+FLOW_DRC_CYCLES ?= 1 2 3
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it is
 # passed on the command line to take effect.
@@ -69,20 +74,22 @@ $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
 $(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl flow/eco_timing_common.tcl \
   flow/eco_timing_route.tcl flow/eco_timing_release.tcl flow/eco_timing_extract.tcl flow/eco/reroute.tcl))
 $(eval $(call content_stamp,drc,flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/drc_release.tcl \
-  flow/eco/reroute.tcl flow/eco_timing_common.tcl))
+  flow/eco/reroute.tcl flow/eco_timing_common.tcl flow/eco_timing.tcl flow/eco_timing_extract.tcl \
+  flow/eco_timing_route.tcl flow/eco_timing_release.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 
 # Repair after the router checker, on RESULTS/5_route.odb in place
-# $(1) ORFS command of the revision, $(2) its results folder
+# $(1) ORFS command of the revision, $(2) its results folder; the shell
+# variable cycle numbers the repair in the log names
 define drc_repair
 	for pass in $(FLOW_DRC_PASSES) final; do \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_check.tcl RUN_LOG_NAME_STEM=5_8_drc_check_$$pass UOP_DRC_PASS=$$pass \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_check.tcl RUN_LOG_NAME_STEM=5_8_drc_check_$$cycle.$$pass UOP_DRC_PASS=$$cycle.$$pass \
 	    || { rm -f $(2)/5_route.odb; exit 1; }; \
 	  test "$$pass" = final && break; \
 	  test -s $(2)/5_8_drc_nets.txt || break; \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_route.tcl RUN_LOG_NAME_STEM=5_9_drc_route_$$pass UOP_DRC_PASS=$$pass \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_route.tcl RUN_LOG_NAME_STEM=5_9_drc_route_$$cycle.$$pass UOP_DRC_PASS=$$cycle.$$pass \
 	    || { rm -f $(2)/5_route.odb; exit 1; }; \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_release.tcl RUN_LOG_NAME_STEM=5_9_drc_release_$$pass UOP_DRC_PASS=$$pass \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_release.tcl RUN_LOG_NAME_STEM=5_9_drc_release_$$cycle.$$pass UOP_DRC_PASS=$$cycle.$$pass \
 	    || { rm -f $(2)/5_route.odb; exit 1; }; \
 	done
 endef
@@ -171,7 +178,20 @@ $(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_7_timing.odb $(FLOW_STAMPS)/drc.sha
 	cp $(FLOW_RESULTS)/5_7_timing.odb $@.new && mv $@.new $@
-	$(call drc_repair,$(ORFS),$(FLOW_RESULTS))
+	for cycle in $(FLOW_DRC_CYCLES); do \
+	  $(call drc_repair,$(ORFS),$(FLOW_RESULTS)); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_extract_$$cycle \
+	    || { rm -f $@; exit 1; }; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_$$cycle \
+	    UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS) \
+	    || { rm -f $@; exit 1; }; \
+	  test -f $(FLOW_RESULTS)/5_5_eco_timing.odb || break; \
+	  test $$cycle = $(lastword $(FLOW_DRC_CYCLES)) && break; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_route_$$cycle \
+	    || { rm -f $@; exit 1; }; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_release_$$cycle \
+	    || { rm -f $@; exit 1; }; \
+	done
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish

@@ -106,6 +106,13 @@ marker whose only signal net is a clock net (held, since routing it again
 would move its flops' insertion delay) is never repaired. Markers left after
 the last pass do not stop the flow; the sign-off judges them.
 
+The rerouted nets can move timing after the last timing round has passed.
+The repair is therefore followed by a timing check on extracted wires
+(``flow/eco_timing.tcl`` with the rounds' margins). A miss gets a timing
+round and a second repair, up to three times (``FLOW_DRC_CYCLES``), and a
+miss after the last repair is left to the sign-off. The order of the
+stages in each case was tried with stand-in commands.
+
 Not yet run on this block. Each pass costs a checker run, a held-net route
 and an extraction.
 
