@@ -83,7 +83,7 @@ $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/edit.sha,flow/eco/edit.tcl flow/legali
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/repair.sha,flow/eco/repair.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/route.sha,flow/eco/route.tcl flow/eco/reroute.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/release.sha,flow/eco/release.tcl flow/eco/reroute.tcl \
-  flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/drc_release.tcl flow/eco_timing_common.tcl))
+  flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/eco_timing_release.tcl flow/eco_timing_common.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/final.sha,flow/final_prepare.tcl))
 
 # Design file of the patched tree for sign-off

@@ -7,7 +7,14 @@
 # runs before the timing libraries are read, so that the timer does not
 # follow each pin as it is joined again.
 source $::env(SCRIPTS_DIR)/load.tcl
-set input $::env(RESULTS_DIR)/5_6_eco_timing_route.odb
+
+# The checker's repair (flow/drc_route.tcl) releases its route here too,
+# under the stem 5_9_drc.
+set stem 5_6_eco_timing
+if {[info exists ::env(UOP_RELEASE_STEM)]} {
+  set stem $::env(UOP_RELEASE_STEM)
+}
+set input $::env(RESULTS_DIR)/${stem}_route.odb
 if {![file exists $input]} {
   puts "eco timing release: nothing to release"
   exit
@@ -15,7 +22,7 @@ if {![file exists $input]} {
 read_db $input
 set block [ord::get_db_block]
 source $::env(UOP_ROOT)/flow/eco/reroute.tcl
-release_held_nets $block $::env(RESULTS_DIR)/5_6_eco_timing_held.txt "eco timing release"
+release_held_nets $block $::env(RESULTS_DIR)/${stem}_held.txt "eco timing release"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

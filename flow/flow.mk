@@ -73,7 +73,7 @@ $(eval $(call content_stamp,cts,$(CTS_HOOKS)))
 $(eval $(call content_stamp,grt,flow/grt_prepare.tcl flow/legalize_wrap.tcl))
 $(eval $(call content_stamp,eco,flow/eco_macro_clock.tcl flow/eco_timing.tcl flow/eco_timing_common.tcl \
   flow/eco_timing_route.tcl flow/eco_timing_release.tcl flow/eco_timing_extract.tcl flow/eco/reroute.tcl))
-$(eval $(call content_stamp,drc,flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/drc_release.tcl \
+$(eval $(call content_stamp,drc,flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl \
   flow/eco/reroute.tcl flow/eco_timing_common.tcl flow/eco_timing.tcl flow/eco_timing_extract.tcl \
   flow/eco_timing_route.tcl flow/eco_timing_release.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
@@ -89,7 +89,7 @@ define drc_repair
 	  test -s $(2)/5_8_drc_nets.txt || break; \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_route.tcl RUN_LOG_NAME_STEM=5_9_drc_route_$$cycle.$$pass UOP_DRC_PASS=$$cycle.$$pass \
 	    || { rm -f $(2)/5_route.odb; exit 1; }; \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/drc_release.tcl RUN_LOG_NAME_STEM=5_9_drc_release_$$cycle.$$pass UOP_DRC_PASS=$$cycle.$$pass \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_9_drc_release_$$cycle.$$pass UOP_RELEASE_STEM=5_9_drc \
 	    || { rm -f $(2)/5_route.odb; exit 1; }; \
 	done
 endef

@@ -76,7 +76,8 @@ and writes ``5_route.odb`` from it through a repair of its own stamp
   report line of no known form stops the stage.
 - ``flow/drc_route.tcl`` removes those nets' wiring and the fill, and routes
   them with every other net held, as the timing rounds do.
-- ``flow/drc_release.tcl`` releases the held nets, fills, writes
+- ``flow/eco_timing_release.tcl``, as after a timing round, releases the
+  held nets, fills, writes
   ``5_route.odb`` and reports timing on extracted wires.
 
 An empty list ends the passes, and a last check writes

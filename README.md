@@ -137,7 +137,7 @@ The router does not judge every rule between a
 held net and its own new wires, so `make route` and each ECO revision then
 run the router's checker (`drt::check_drc`) on the released wires and route
 the nets of its markers again, in up to three passes (`FLOW_DRC_PASSES`,
-`flow/drc_check.tcl`, `flow/drc_route.tcl`, `flow/drc_release.tcl`); a last
+`flow/drc_check.tcl`, `flow/drc_route.tcl`, then `flow/eco_timing_release.tcl`); a last
 check report, `5_8_drc_check_final.rpt`, is the stage's record. In the
 base, a timing check on extracted wires follows each repair, and a miss
 gets another timing round and repair (`FLOW_DRC_CYCLES`). `make
