@@ -25,7 +25,7 @@ if {$report ne $final} {
 }
 
 # Nets for drc_route.tcl, none once the repair is done
-set nets [drc_marker_nets $block $report $tag]
+set nets [drc_marker_nets $block $report $tag $::env(RESULTS_DIR)/5_8_drc_seen.txt]
 set file [open $::env(RESULTS_DIR)/5_8_drc_nets.txt w]
 foreach name $nets {
   puts $file $name

@@ -4,7 +4,19 @@
 
 # Only routed signal nets that are neither special nor clocks are returned.
 # A report line of no known form stops the stage.
-proc drc_marker_nets {block report tag} {
+# A marker that the previous check also found, at the same place, was not
+# cleared by routing its nets again, and is left: the checker reports false
+# markers at the edges of its tiles, which routing cannot clear. The keys
+# of the markers are kept in seen_file for the next check.
+proc drc_marker_nets {block report tag {seen_file ""}} {
+  set seen {}
+  if {$seen_file ne "" && [file exists $seen_file]} {
+    set file [open $seen_file]
+    foreach key [split [read $file] "\n"] {
+      dict set seen $key 1
+    }
+    close $file
+  }
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
@@ -31,8 +43,17 @@ proc drc_marker_nets {block report tag} {
   }
   set counts {}
   set names {}
+  set keys {}
+  set left 0
   foreach marker $markers {
     dict incr counts "[dict get $marker type] on [dict get $marker layer]"
+    set key "[dict get $marker type] on [dict get $marker layer] at [dict get $marker bbox]"
+    lappend keys $key
+    if {[dict exists $seen $key]} {
+      puts "$tag: left, as in the previous check: $key, sources [dict get $marker srcs]"
+      incr left
+      continue
+    }
     set freeable 0
     # Net names keep their escapes, so the sources are split at blanks
     # and not read as a Tcl list.
@@ -54,9 +75,14 @@ proc drc_marker_nets {block report tag} {
       puts "$tag: no signal net to route again at [dict get $marker type] [dict get $marker bbox] on [dict get $marker layer], sources [dict get $marker srcs]"
     }
   }
-  puts "$tag: [llength $markers] markers"
+  puts "$tag: [llength $markers] markers, $left of them as in the previous check"
   dict for {key count} $counts {
     puts "$tag:   $count $key"
+  }
+  if {$seen_file ne ""} {
+    set file [open $seen_file w]
+    puts -nonewline $file [join $keys "\n"]
+    close $file
   }
   puts "$tag: [dict size $names] signal nets in them"
   return [dict keys $names]

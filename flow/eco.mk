@@ -128,6 +128,7 @@ $$($(1)_RESULTS)/eco_5_route.odb: $$($(1)_RESULTS)/eco_4_repair.odb $$($(1)_STAM
 # checker (flow/flow.mk).
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/eco_5_route.odb $$($(1)_STAMPS)/release.sha
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/release.tcl RUN_LOG_NAME_STEM=eco_6_release
+	rm -f $$($(1)_RESULTS)/5_8_drc_seen.txt
 	cycle=1; $$(call drc_repair,$$($(1)_ORFS),$$($(1)_RESULTS))
 
 # Fill, final report and GDS as in the base flow

@@ -178,6 +178,7 @@ $(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_7_timing.odb $(FLOW_STAMPS)/drc.sha
 	cp $(FLOW_RESULTS)/5_7_timing.odb $@.new && mv $@.new $@
+	rm -f $(FLOW_RESULTS)/5_8_drc_seen.txt
 	for cycle in $(FLOW_DRC_CYCLES); do \
 	  $(call drc_repair,$(ORFS),$(FLOW_RESULTS)); \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_extract_$$cycle \

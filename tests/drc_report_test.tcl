@@ -27,4 +27,20 @@ foreach {name expected} {empty.rpt 0 no_net.rpt 0} {
     puts "PASS  $name gives $expected nets"
   }
 }
+# A marker found at the same place by the previous check is left
+set seen [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] drc_seen_[pid].txt]
+set file [open $seen w]
+puts -nonewline $file "Corner Spacing on M2 at (1.0000, 2.0000) - (3.0000, 4.0000)"
+close $file
+if {[catch {drc_marker_nets NULL $dir/one_net.rpt test $seen} nets]} {
+  puts "MISS  one_net.rpt with its marker seen before: $nets"
+  incr misses
+} elseif {[llength $nets] != 0} {
+  puts "MISS  one_net.rpt with its marker seen before gave [llength $nets] nets"
+  incr misses
+} else {
+  puts "PASS  one_net.rpt with its marker seen before gives 0 nets"
+}
+file delete $seen
+
 exit [expr {$misses > 0}]
