@@ -17,7 +17,22 @@ They do. Global route ended at 16:05, an hour after the start, with
 buffers, 71,002 cells, and the resizer's last figures +10.46 ps setup and
 +15.0 ps hold: run 13's and run 14's figures exactly. This machine ran the
 clock-tree stage in 953 s (run 14: 1,486 s) and global route in 1,300 s.
-Detailed routing started at 16:05.
+Detailed routing started at 16:05. Its passes repeated run 14's counts,
+as far as they had run when this record was last written:
+
+========= ============ ============
+Pass      Violations   Ended
+========= ============ ============
+0         29,403       17:08
+1         5,056        18:10
+2         3,745        19:08
+3         232          19:55
+========= ============ ============
+
+At run 14's pace the route ends near 21:50. A watcher then stops the make
+that started it, whose rules predate the resumable timing rounds and the
+repair after the router checker, and starts ``make final`` again from the
+same checkout, brought up to date with these changes.
 
 2. The Router Checker on gcd
 ============================
