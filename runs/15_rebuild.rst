@@ -23,13 +23,15 @@ as far as they had run when this record was last written:
 ========= ============ ============
 Pass      Violations   Ended
 ========= ============ ============
-0         29,403       17:08
+0         29,403       16:53
 1         5,056        18:10
 2         3,745        19:08
-3         232          19:55
+3         232          19:46
+4         40           20:03
 ========= ============ ============
 
-At run 14's pace the route ends near 21:50. A watcher then stops the make
+Pass 0 took 47 minutes against run 14's 63.5, and the others about as
+long as run 14's, so the route should end near 21:30. A watcher then stops the make
 that started it, whose rules predate the resumable timing rounds and the
 repair after the router checker, and starts ``make final`` again from the
 same checkout, brought up to date with these changes.
