@@ -31,10 +31,9 @@ Pass      Violations   Ended
 ========= ============ ============
 
 Pass 0 took 47 minutes against run 14's 63.5, and the others about as
-long as run 14's, so the route should end near 21:30. A watcher then stops the make
-that started it, whose rules predate the resumable timing rounds and the
-repair after the router checker, and starts ``make final`` again from the
-same checkout, brought up to date with these changes.
+long as run 14's. The working session ended in pass 5, at 70% of the block
+with 22 violations, and the stop ended the router; the snapshots of
+passes 0 to 4 were kept. Section 5 gives how the route was resumed.
 
 2. The Router Checker on gcd
 ============================
@@ -153,4 +152,35 @@ saved one (commit 1ccfa09). It was tried with stand-in commands for
 the ORFS stages: a stop in the first round's release, then a rerun that
 resumed after the macro clock ECO and ran rounds 1 to 3, the third finding
 every margin met.
+
+5. Resumed Route
+================
+
+A router pass over a routed database of this block routes every net of
+each region again (run 14's record, section 9), so resuming the router from
+pass 4's snapshot would start far worse than the snapshot's 40 violations.
+A resumed leg of ``flow/droute.tcl`` therefore no longer calls the router
+(commit 9e2a0b4): it loads the newest snapshot, fails on antenna violations
+or unrouted nets, and writes the snapshot as ``5_2_route.odb``, with the
+router's report of that pass as the stage's DRC report. Its markers go to
+the route stage's repair after the router checker, which routes their
+signal nets again with every other net held, after the timing rounds.
+
+Run 15's second leg, started at 21:17 with ``make final FLOW_THREADS=12``
+from the same checkout at commit 9e2a0b4, read:
+
+.. code-block:: text
+
+   Detailed route resumed from .../drt_snapshots/leg1/drt_iter4.odb (pass 4, 40 router markers): written as the route without another router pass; the markers go to the checker repair
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 28504 um^2 49% utilization.
+
+Pass 4's 40 markers are 19 metal spacing, 9 end-of-line keep-out, 5
+shorts, 4 cut spacing and 3 end-of-line spacing. All but two lie in the
+valid array, between signal nets and the row clock nets of rows 6, 7 and
+20 or VSS; the other two are ``rp_addr[5]`` and ``rp_rdata[24]`` against
+``rp_clk`` on M5 at the south edge. Each marker has a signal net that the
+repair can route again. The route therefore differs from run 14's, whose
+router ran passes 5 to 16 to 0 violations in the same leg.
 

@@ -119,12 +119,12 @@ dirty pass through sign-off; a release leaves it unset.
 The router saves its database after every pass under
 `build/flow/results/asap7/uop_cache/base/drt_snapshots` (one folder per leg,
 with the DRC report of each pass). A `make droute` after a stopped route
-resumes from the last saved pass, provided the global route is unchanged,
-so a route longer than one working session can be finished in legs. A
-resumed leg was tried on the platform's gcd only: on this block the
-router's first pass on a routed database routes every net in each region
-again (`runs/14_route_legs.rst`, section 9), so a resumed leg of this block
-may start far worse than its snapshot.
+resumes from the last saved pass, provided the global route is unchanged.
+The router's first pass on a routed database of this block routes every
+net in each region again (`runs/14_route_legs.rst`, section 9), so a
+resumed leg does not call the router: it writes the newest snapshot as the
+route, and the snapshot's markers go to the repair after the router
+checker below (`runs/15_rebuild.rst`, section 5).
 
 The ECO stages reroute on a routed database with every routed net held as
 fixed special wiring (`flow/eco/reroute.tcl`), so that the router routes
@@ -266,8 +266,10 @@ The following are known and not yet closed:
   block for 104 changed nets. The ECO stages therefore hold every routed
   net as fixed special wiring while the router runs (`flow/eco/reroute.tcl`),
   which routed the same nets to 0 violations in 11 minutes. A resumed
-  router leg (`make droute` after a stop) meets the same first pass and is
-  untried on this block.
+  router leg (`make droute` after a stop) would meet the same first pass,
+  so it writes the newest snapshot as the route and leaves its markers to
+  the checker repair; a route resumed this way is not the route that an
+  uninterrupted run gives.
 - The timing ECO needed four rounds on run 14 (hold -17.0, -13.3, -2.0,
   -1.9, then +5.1 ps): new nets are timed on estimates until they are
   routed, and in the third round the repair read a fakeram input at -2.0 ps
