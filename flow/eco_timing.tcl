@@ -230,6 +230,14 @@ foreach name [dict keys $before] {
     incr changed
   }
 }
+# A round that changes nothing ends the rounds: the next would time the same
+# wires (run 15's fourth round: a leaf slow with every register within reach
+# and the constant net's slew misses, 0 cells changed, and the route of no
+# nets stopped the make).
+if {$changed == 0 && [dict size $touched] == 0} {
+  puts "eco timing: margins missed, but nothing changed; no database written"
+  exit
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -75,10 +75,13 @@ proc port_register_cells {} {
 # inverter in another (run 14: u_cracker/_10068__42, a TIELO, into the INVx1
 # u_decode_queue/_6368_, whose output drives 85 loads at 1.05 ns at SS). The
 # resizer does not buffer a constant net, while the slew check times the
-# inverter's output. Each such cell is replaced by the tie cell of its output
-# value at its place, of its own threshold voltage; the logic stays as it
-# is. The wires of the cell's input and output nets are taken off, so that
-# both are routed again. Returns the number of cells replaced.
+# inverter's output. Each such cell is replaced by tie cells of its output
+# value and of its own threshold voltage, one at each load, as the platform
+# flow's tie repair gives at floorplan; the logic stays as it is. A single
+# TIEHIx1 in the inverter's place left 52 of the 85 pins over the 0.32 ns
+# limit on run 15's extracted wires (0.41 ns worst at SS). The wires of the
+# cell's input and output nets are taken off, so that they are routed
+# again. Returns the number of cells replaced.
 proc replace_tie_driven_cells {block} {
   set db [ord::get_db]
   set found {}
@@ -123,6 +126,7 @@ proc replace_tie_driven_cells {block} {
     lappend found [list $inst $in_net $out_net $value $vt]
   }
   set count 0
+  set ties 0
   foreach item $found {
     lassign $item inst in_net out_net value vt
     set tie_name [expr {$value ? "TIEHIx1_ASAP7_75t_$vt" : "TIELOx1_ASAP7_75t_$vt"}]
@@ -131,20 +135,49 @@ proc replace_tie_driven_cells {block} {
       error "eco timing: tie cell $tie_name not found"
     }
     set name [$inst getName]
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
     foreach net [list $in_net $out_net] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$inst getLocation] inst_x inst_y
     odb::dbInst_destroy $inst
-    set tie [odb::dbInst_create $block $tie_master eco_tie_$count]
-    $tie setOrient $orient
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    [$tie findITerm [expr {$value ? "H" : "L"}]] connect $out_net
-    puts "eco timing: $name, driven by a tie cell, replaced by $tie_name eco_tie_$count on [$out_net getName]"
+    # The first tie keeps the output net and any port on it; each other
+    # load gets a net of its own. The legalizer moves each tie off its load.
+    set first ""
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set tie [odb::dbInst_create $block $tie_master eco_tie_$ties]
+      $tie setOrient [[$iterm getInst] getOrient]
+      $tie setLocation [expr {int($x)}] [expr {int($y)}]
+      $tie setPlacementStatus PLACED
+      if {$first eq ""} {
+        set first [$tie getName]
+        set net $out_net
+      } else {
+        set net [odb::dbNet_create $block eco_tie_net_$ties]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
+      incr ties
+    }
+    if {$first eq ""} {
+      set tie [odb::dbInst_create $block $tie_master eco_tie_$ties]
+      $tie setLocation $inst_x $inst_y
+      $tie setPlacementStatus PLACED
+      set first [$tie getName]
+      [$tie findITerm [expr {$value ? "H" : "L"}]] connect $out_net
+      incr ties
+    }
+    puts "eco timing: $name, driven by a tie cell, replaced by [llength $loads] $tie_name cells\
+      from $first, one at each load of [$out_net getName]"
     incr count
   }
   return $count

@@ -12,7 +12,8 @@ FLOW_ECO_SETUP_MARGIN_PS ?= 5
 FLOW_ECO_HOLD_MARGIN_PS  ?= 5
 # Rounds of the timing ECO on the routed database. Each round times the
 # extracted wires, repairs, reroutes and times again; a round that finds
-# every margin met ends the loop. New nets are timed on estimates until they
+# every margin met, or that changes nothing, ends the loop (file done in the
+# round folder). New nets are timed on estimates until they
 # are routed, so a second round mends what the first one's clock leaves and
 # hold buffers shifted (run 14: hold -13.3 ps after the first round, and
 # met after the fourth).
@@ -164,11 +165,11 @@ $(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 	fi; \
 	for round in $(FLOW_ECO_ROUNDS); do \
 	  test $$round -le $$last && continue; \
-	  test -f $$saved/met && break; \
+	  test -f $$saved/done && break; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_extract_$$round || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$round \
 	    UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS) || exit 1; \
-	  if [ ! -f $(FLOW_RESULTS)/5_5_eco_timing.odb ]; then touch $$saved/met; break; fi; \
+	  if [ ! -f $(FLOW_RESULTS)/5_5_eco_timing.odb ]; then touch $$saved/done; break; fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_route_$$round || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_7_eco_timing_release_$$round || exit 1; \
 	  cp $(FLOW_RESULTS)/5_route.odb $$saved/round_$$round.odb.new && mv $$saved/round_$$round.odb.new $$saved/round_$$round.odb || exit 1; \
