@@ -184,3 +184,38 @@ valid array, between signal nets and the row clock nets of rows 6, 7 and
 repair can route again. The route therefore differs from run 14's, whose
 router ran passes 5 to 16 to 0 violations in the same leg.
 
+
+6. Timing Rounds, First Attempt
+===============================
+
+The rounds started at 21:19 on the resumed route and saved rounds 1 to 3
+by 22:53. Figures from each round's logs (slack in ps on the extraction
+read at the start of the round; slew misses are pins over 0.32 ns):
+
+===== ============= ========= =========== ============ ==================================
+Round Setup, hold   Slew      Clock slew  Cells, nets  Router violations by pass
+===== ============= ========= =========== ============ ==================================
+1     +13.8, -16.9  203       120.4 ps    99, 173      3,696  648  337  36  17  17  0
+2     +12.0, -12.2  66        52.1 ps     40, 71       1,244  176  67  7  7  0
+3     +9.5, +5.6    54        52.2 ps     1, 2         70  6  3  3  0
+4     +9.5, +5.5    52        52.2 ps     0, 0         none: the stage stopped
+===== ============= ========= =========== ============ ==================================
+
+Setup and hold met their 5 ps margins from round 3 on. Two things kept the
+rounds going:
+
+- The 52 slew misses all lie on one net, ``u_decode_queue/_2659_``, with
+  85 loads. Round 1 had replaced the inverter on a tie cell that drove it
+  by a single ``TIEHIx1``, which reads 0.41 ns at the far loads at SS. The
+  resizer does not repair a constant net.
+- The leaf ``clknet_leaf_188_core_clk_regs`` read 52.2 ps at SS against
+  the stage's target of 52 ps, with every register within reach of its
+  driver, so the stage could not split it. The limit of 60 ps holds at
+  TT.
+
+Round 4 changed no cell and still wrote a database, and its route of no
+nets stopped with DRT-0626 (no guides), which stopped the make. Commit
+a842dfb gives each load of a replaced constant cell a tie cell of its
+own, as the platform flow's tie repair does at floorplan, and ends the
+rounds when a round changes nothing. Both scripts are inputs of the
+rounds' key, so the rounds started again from fill at 23:00.
