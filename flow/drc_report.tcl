@@ -2,7 +2,12 @@
 # drc_report.tcl : nets in the router checker's markers
 # ============================================================================
 
-# Only routed signal nets that are neither special nor clocks are returned.
+# Routed signal nets that are neither special nor clocks are returned. A
+# marker without such a net gives its routed clock nets instead: run 15's
+# resumed route held 61 markers on clock nets alone (41 end-of-line
+# keep-out), which no other net can clear. Routing a clock net again moves
+# the insertion delay of its flops a little, and the timing check after the
+# repair times it.
 # A report line of no known form stops the stage.
 # A marker that the previous check also found, at the same place, was not
 # cleared by routing its nets again, and is left: the checker reports false
@@ -55,6 +60,7 @@ proc drc_marker_nets {block report tag {seen_file ""}} {
       continue
     }
     set freeable 0
+    set clocks {}
     # Net names keep their escapes, so the sources are split at blanks
     # and not read as a Tcl list.
     foreach src [regexp -all -inline {\S+} [dict get $marker srcs]] {
@@ -65,14 +71,23 @@ proc drc_marker_nets {block report tag {seen_file ""}} {
       if {$net eq "NULL"} {
         error "$tag: net $name of a marker not found"
       }
-      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clocks $name
         continue
       }
       dict set names $name 1
       set freeable 1
     }
-    if {!$freeable} {
-      puts "$tag: no signal net to route again at [dict get $marker type] [dict get $marker bbox] on [dict get $marker layer], sources [dict get $marker srcs]"
+    if {!$freeable && [llength $clocks] > 0} {
+      puts "$tag: clock nets routed again at [dict get $marker type] [dict get $marker bbox] on [dict get $marker layer]: $clocks"
+      foreach name $clocks {
+        dict set names $name 1
+      }
+    } elseif {!$freeable} {
+      puts "$tag: no net to route again at [dict get $marker type] [dict get $marker bbox] on [dict get $marker layer], sources [dict get $marker srcs]"
     }
   }
   puts "$tag: [llength $markers] markers, $left of them as in the previous check"
@@ -84,6 +99,6 @@ proc drc_marker_nets {block report tag {seen_file ""}} {
     puts -nonewline $file [join $keys "\n"]
     close $file
   }
-  puts "$tag: [dict size $names] signal nets in them"
+  puts "$tag: [dict size $names] nets in them to route again"
   return [dict keys $names]
 }

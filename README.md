@@ -247,10 +247,10 @@ The following are known and not yet closed:
   which took gcd to 0 (`runs/15_rebuild.rst`). It has not yet run on this
   block.
 - The repair after the router checker routes with every other net held,
-  the condition that leaves such markers, so a pass can leave new ones, and
-  a marker whose only signal net is a clock net is never repaired, since
-  clock nets stay held. Markers left after the last pass go to the
-  sign-off.
+  the condition that leaves such markers, so a pass can leave new ones. A
+  marker on clock nets alone has its clock nets routed again, which moves
+  the insertion delay of their flops; the timing check after the repair
+  times it. Markers left after the last pass go to the sign-off.
 - The build machine was replaced and run 14's databases were lost. Run 15
   rebuilds the block from an empty build folder; a full rebuild takes
   longer than one working day on this machine (detailed route alone 5
