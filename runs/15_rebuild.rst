@@ -219,3 +219,60 @@ a842dfb gives each load of a replaced constant cell a tie cell of its
 own, as the platform flow's tie repair does at floorplan, and ends the
 rounds when a round changes nothing. Both scripts are inputs of the
 rounds' key, so the rounds started again from fill at 23:00.
+
+7. Timing Rounds, Second Attempt
+================================
+
+Started at 23:00 from fill on the same resumed route, with commit a842dfb;
+rounds ended at 00:41. Same columns as section 6:
+
+===== ============= ========= =========== ============ ==================================
+Round Setup, hold   Slew      Clock slew  Cells, nets  Router violations by pass
+===== ============= ========= =========== ============ ==================================
+1     +13.8, -16.9  203       120.4 ps    183, 257     4,249  807  489  48  17  16  16  0
+2     +9.7, -11.2   31        52.1 ps     45, 81       1,236  183  74  2  2  0
+3     +9.4, +3.0    2         52.2 ps     3, 6         236  53  18  2  2  0
+4     +9.8, +5.4    0         52.2 ps     0, 0         none: nothing changed
+===== ============= ========= =========== ============ ==================================
+
+Round 1 replaced the constant net's inverter by 85 ``TIEHIx1`` cells, one
+at each load of ``u_decode_queue/_2659_``, and the line builder's by one.
+Its slew repair left 31 pins over the limit on the wires of its new
+buffers (the worst 0.53 ns at ``u_refill_pipe/refill_out[245]``), which
+rounds 2 and 3 mended. Round 4 found setup and hold within their 5 ps
+margins and no slew miss, and only the leaf
+``clknet_leaf_188_core_clk_regs`` at 52.2 ps at SS over the stage's 52 ps
+target, which the stage cannot split; it wrote no database, and the rounds
+ended. The extraction after round 3's release read +9.8 ps setup and
++5.4 ps hold.
+
+8. The Checker on the Resumed Route
+===================================
+
+The first check of the repair found 970 markers (202 end-of-line
+keep-out on M2, 257 on M3, 108 on M4; 130 corner spacing; 112 metal
+spacing; 83 end-of-line spacing; 35 minimum width; 5 shorts; 4 cut
+spacing) on 477 signal nets, and 60 markers without a signal net. The same
+checker on ``5_2_route.odb``, the router's snapshot after pass 4, found
+820 markers where the router had counted 40 for that pass:
+
+.. code-block:: text
+
+   532 Lef58EolKeepOut
+   103 Metal Spacing
+    78 Corner Spacing
+    62 Lef58SpacingEndOfLine
+    36 Min Width
+     5 Short
+     4 Lef58CutSpacingTable
+
+So most of the markers were in the snapshot before any timing round, and
+the snapshot of an unfinished route is not as clean as the router's count
+of its pass says. Why the two counts differ was not found: whether the
+snapshot loses shapes that the router holds, or the router leaves rules
+to its later passes, was not tested. Of the 820, 61 lie on clock nets or
+VSS alone (41 end-of-line keep-out, 11 metal spacing, 5 end-of-line
+spacing, 3 corner spacing, 1 minimum width), which the repair, as it
+stood, could not clear, because it routed only signal nets. From commit
+dcc6b9f a marker on clock nets alone has its clock nets routed again,
+and the repair was started again from the rounds' database at 01:10.
