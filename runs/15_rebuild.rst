@@ -276,3 +276,38 @@ spacing, 3 corner spacing, 1 minimum width), which the repair, as it
 stood, could not clear, because it routed only signal nets. From commit
 dcc6b9f a marker on clock nets alone has its clock nets routed again,
 and the repair was started again from the rounds' database at 01:10.
+
+9. Repair After the Checker, First Cycle
+========================================
+
+The repair started again at 01:10 (commit dcc6b9f). Counts from the
+stage's logs (``5_8_drc_check_*``, ``5_9_drc_route_*``,
+``5_9_drc_release_*``); "seen" counts markers found at the same place by
+the previous check, which the stage leaves:
+
+====== ========= ====== ============= ======================================= ================
+Pass   Markers   Seen   Nets routed   Router violations by pass               After release
+====== ========= ====== ============= ======================================= ================
+1.1    970       --     495 (60 for   4,041  709  413  11  3  3  0             +10.2, +5.1 ps,
+                        clock-only                                             0 slew misses
+                        markers)
+1.2    328       176    134           1,779  333  226  10  6  6  0             +10.2, +3.8 ps,
+                                                                               27 slew misses
+1.3    254       192    56            929  200  122  12  4  4  0               +8.7, +3.6 ps,
+                                                                               26 slew misses
+====== ========= ====== ============= ======================================= ================
+
+Each route pass took about 30 minutes at 12 threads, a third of it in the
+router's first pass over the freed nets. The markers fall from 970 to 254,
+but 192 of the 254 lay at the same place in the previous check after
+their nets had been routed again. Those are not at the checker's tile
+edges, so the rule that leaves a marker seen before, written for the
+tile-edge false markers of gcd, also leaves real ones here. The slack and
+slew figures after each release are the release's own timing, whose new
+wires are not extracted; the timing check on extracted wires follows the
+last check.
+
+When this record was last written (02:40), the last check of the first
+cycle was running, to be followed by the timing check, a timing round on a
+miss, and a second cycle. No final database or sign-off of run 15 exists
+yet.

@@ -33,6 +33,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 14   run 13, route in saved legs    detail rt.  --        --         --       0         0     71,002 cells, 49%
 14   timing ECO rounds, sign-off    final       +7.3      0.0        +5.1     0         26410 71,073 cells, 49.2%
 15   run 14 rebuilt, empty build    global rt.  +10.5     0.0        +15.0    0         --    71,002 cells, 49%
+15   route resumed, timing rounds   detail rt.  +9.8      0.0        +5.4     0         820   --
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -70,5 +71,9 @@ Run 15 (``runs/15_rebuild.rst``) rebuilds the block from an empty build
 folder on a replaced machine that had lost run 14's databases, and records
 the cause of the routing markers that the router had read as 0, found on
 the platform's gcd design, with the repair after the router checker that
-follows from it. Its row gives the resizer's last figures at global route,
-which repeat run 13's at 12 threads.
+follows from it. Its first row gives the resizer's last figures at global
+route, which repeat run 13's at 12 threads. Its second row is the timing
+ECO's extraction after the last round of its second attempt, on a route
+resumed from the router's pass 4 snapshot; its DRC column is the router
+checker's count on that snapshot (the router counted 40), before the
+repair after the checker.
