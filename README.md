@@ -251,6 +251,15 @@ The following are known and not yet closed:
   marker on clock nets alone has its clock nets routed again, which moves
   the insertion delay of their flops; the timing check after the repair
   times it. Markers left after the last pass go to the sign-off.
+- Run 15's route was resumed from the router's pass 4 snapshot after a
+  session stop, and the router checker read 820 markers on that snapshot
+  where the router had counted 40 for the pass; the cause of the
+  difference was not found. The repair after the checker took the block
+  from 970 markers after the timing rounds to 254 in its first cycle, but
+  it leaves a marker found again at the same place, and 192 of the 254
+  were such, away from the checker's tile edges, so that rule also leaves
+  real markers. A route that runs to its end in one leg is the better
+  base (`runs/15_rebuild.rst`, sections 8 and 9).
 - The build machine was replaced and run 14's databases were lost. Run 15
   rebuilds the block from an empty build folder; a full rebuild takes
   longer than one working day on this machine (detailed route alone 5
