@@ -300,14 +300,23 @@ Pass   Markers   Seen   Nets routed   Router violations by pass               Af
 Each route pass took about 30 minutes at 12 threads, a third of it in the
 router's first pass over the freed nets. The markers fall from 970 to 254,
 but 192 of the 254 lay at the same place in the previous check after
-their nets had been routed again. Those are not at the checker's tile
-edges, so the rule that leaves a marker seen before, written for the
-tile-edge false markers of gcd, also leaves real ones here. The slack and
+their nets had been routed again, and the stage leaves such markers. The
+last check of the cycle read 240 markers, 196 of them seen before. Of the
+240, 193 have an edge of their box within 50 nm of a multiple of 3.99 um
+(the checker's tiles of 7 global-route cells of 0.57 um) in x or y, where
+about one in ten would by chance: most of what remains lies at the tile
+edges where gcd's false markers lay, and which the sign-off's routing check
+leaves out ('signoff help layout', section routing). The other 47 are 26
+end-of-line keep-out (12 on M3), 15 corner spacing (11 on M2), 6
+end-of-line spacing and 1 metal spacing. The tile-edge test is this
+record's own reading of the report, written for it in Python and not
+part of the flow. The slack and
 slew figures after each release are the release's own timing, whose new
 wires are not extracted; the timing check on extracted wires follows the
 last check.
 
-When this record was last written (02:40), the last check of the first
-cycle was running, to be followed by the timing check, a timing round on a
-miss, and a second cycle. No final database or sign-off of run 15 exists
-yet.
+The timing check on extracted wires after the first cycle read +8.7 ps
+setup, +3.6 ps hold (under the 5 ps margin) and 26 pins over the slew
+limit, and its round changed 4 cells and 8 nets; the second cycle followed.
+When this record was last written (03:00), no final database or sign-off
+of run 15 existed.

@@ -255,11 +255,11 @@ The following are known and not yet closed:
   session stop, and the router checker read 820 markers on that snapshot
   where the router had counted 40 for the pass; the cause of the
   difference was not found. The repair after the checker took the block
-  from 970 markers after the timing rounds to 254 in its first cycle, but
-  it leaves a marker found again at the same place, and 192 of the 254
-  were such, away from the checker's tile edges, so that rule also leaves
-  real markers. A route that runs to its end in one leg is the better
-  base (`runs/15_rebuild.rst`, sections 8 and 9).
+  from 970 markers after the timing rounds to 240 in its first cycle, 193
+  of which lie within 50 nm of the checker's tile edges, where the
+  sign-off leaves false markers out; 47 others remain. A route that runs to
+  its end in one leg is the better base (`runs/15_rebuild.rst`, sections 8
+  and 9).
 - The build machine was replaced and run 14's databases were lost. Run 15
   rebuilds the block from an empty build folder; a full rebuild takes
   longer than one working day on this machine (detailed route alone 5
