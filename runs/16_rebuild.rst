@@ -1,0 +1,80 @@
+================================================
+Run 16: Rebuild in One Leg on a Replaced Machine
+================================================
+
+1. Run
+======
+
+The build machine was replaced again and run 15's build folder was lost
+with it, the resumed route, its timing rounds and its repair cycles among
+them. Run 16 rebuilds the block from an empty build folder at commit
+5a2d4aa with ``make final FLOW_THREADS=12``, started at 03:25. Its stages
+up to the routed database are those of runs 14 and 15, and this time the
+router runs to its end in one leg, the base that run 15's record asked for.
+
+The stages repeated run 15's figures at the same thread count. Global route
+ended at 03:55 with 1,032,732 um of global wire, 388 hold buffers and
+71,002 cells, and the router's first pass read 29,403 violations, as in
+runs 14 and 15. This machine ran the stages 1.7 to 2 times as fast as run 15's. Elapsed
+times from the stages' logs:
+
+============================ ========== ==============
+Stage                        Elapsed    Peak memory
+============================ ========== ==============
+Synthesis                    1.7 min    0.8 GB
+Floorplan, macros, grid      1.5 min    1.1 GB
+Global placement             4.2 min    1.8 GB
+Resizing, detailed placement 1.1 min    1.3 GB
+Clock tree                   7.7 min    2.4 GB
+Global route and repair      10.8 min   3.5 GB
+Router pass 0                27.5 min   33.8 GB
+============================ ========== ==============
+
+2. Case Tables of the ECO Benches
+=================================
+
+The ECO revisions' RTL-level checks (lock, design, bench, coverage and
+mutants, with ``--only``) were run on the patched trees while the route
+went on. Both passed, but ECO A+B's mutation check left one survivor:
+
+.. code-block:: text
+
+   note: survivor 14 (all): .../eco_ab/src/rtl/uop_cache.v:305: u_rp_if.store_bypass stuck at 0 in 'store_bypass & crk_overflow_store', in the logic of u_line_builder.build_drop
+
+The cause was in the benches, not in a missing check. The sign-off runs
+the bench from the project's root, and the bench reads its case tables
+from ``tests/cases`` there unless ``+cases=`` is given. Both patched
+benches therefore ran the frozen revision's tables: ECO A's bench
+delivered 0 vset micro-ops by hits, and ECO A+B's never set the bypass
+bit, so its rule that a block holding an overflow store must miss again
+after a lookup with the bit set never ran. From commit 2382f15 the patched
+bench takes the tables of the tree that holds it. The table gives the
+checks of both revisions after the change.
+
+================================= ================= =================
+Figure                            ECO A             ECO A+B
+================================= ================= =================
+Bench runs                        12 of 12 pass     12 of 12 pass
+Vset micro-ops delivered by hits  576 (before: 0)   784 (before: 0)
+Lookups held by the bypass bit    --                200 (before: 0)
+Lines, branches covered           99.8%, 99.6%      99.8%, 99.6%
+Mutants caught, all and control   30 of 30, 20/20   30 of 30, 20/20
+================================= ================= =================
+
+Survivor 14 is now caught by the ``reset_rp`` run:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 6869 (8077356): fetch #192 (block 9 at 4e0bc556f22c, pair 1 (vtype 11, VL 16), edge 6866) hit, but it must miss: the block was never looked up with this pair since reset
+
+The message's wording is loose: the block was looked up, but with the
+bypass bit set, and such a lookup does not count. To see that ECO A's
+cases can fail, the patched bench was built with the frozen
+``stream_ctrl.v`` (no mutant of the draw lies on ECO A's changed line);
+its ``misses``, ``longforms`` and ``stalls`` runs failed, for example:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 654 (768516): ren slot 3 of 7: fetch #66 (block 52, a hit) micro-op 3 writes vtype or VL, so it must be the last of its group
+
+The base bench is unchanged (``make bench``: 16 of 16 items pass).
