@@ -30,6 +30,31 @@ Global route and repair      10.8 min   3.5 GB
 Router pass 0                27.5 min   33.8 GB
 ============================ ========== ==============
 
+The router ran to 0 violations in one leg of 3 hours 4 minutes, with
+the same count after every pass as run 14's uninterrupted route, and the
+antenna check after it found 0 net and 0 pin violations. Counts and
+times from ``5_2_route.log`` (peak memory 38.4 GB from pass 1 on):
+
+========= ============ ========= ========== ============
+Pass      Violations   Time      Run 14     Kind
+========= ============ ========= ========== ============
+0         29,403       27.5 min  63.5 min   whole block
+1         5,056        37.7 min  80.0 min   whole block
+2         3,745        29.3 min  54.1 min   whole block
+3         232          19.7 min  33.7 min   whole block
+4         40           11.1 min  19.5 min   whole block
+5         19           27.5 min  48.1 min   guide tiles
+6         4            7.6 min   11.6 min   guide tiles
+7         4            2.5 min   4.2 min    guide tiles
+8         2            18.5 min  26.3 min   stubborn tiles
+9 to 15   2            0.8 min   1.1 min    both kinds
+16        0            0.5 min   0.6 min    stubborn tiles
+========= ============ ========= ========== ============
+
+Passes 5 and 8, with 40 and 4 violations left, took a quarter of the
+route, on few threads, as in run 14 (section 5 of its record). The route
+ended at 07:02, and the timing rounds started on it at once.
+
 2. Case Tables of the ECO Benches
 =================================
 

@@ -34,6 +34,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 14   timing ECO rounds, sign-off    final       +7.3      0.0        +5.1     0         26410 71,073 cells, 49.2%
 15   run 14 rebuilt, empty build    global rt.  +10.5     0.0        +15.0    0         --    71,002 cells, 49%
 15   route resumed, timing rounds   detail rt.  +9.8      0.0        +5.4     0         820   --
+16   run 15 rebuilt, one-leg route  detail rt.  --        --         --       0         0     71,002 cells, 49%
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -77,3 +78,9 @@ ECO's extraction after the last round of its second attempt, on a route
 resumed from the router's pass 4 snapshot; its DRC column is the router
 checker's count on that snapshot (the router counted 40), before the
 repair after the checker.
+
+Run 16 (``runs/16_rebuild.rst``) rebuilds the block once more from an
+empty build folder on a replaced, faster machine, and lets the router run
+to its end in one leg. Its row gives the router's count after its last
+pass (pass 16), reached after the same counts at every pass as run 14's
+route.
