@@ -39,9 +39,10 @@ the flow now repairs after the router's checker (commit 27f81ff,
 clocks checks fail only because their pending rows now match nothing, and
 those rows are removed. Every open item stands in `signoff/pending`. The
 run was made stage by stage, not from a clean checkout, so it is not a
-release. Run 14's databases were lost with its build machine; run 15
-rebuilds the block from an empty build folder and had repeated run 13's
-global route exactly when this table was last written.
+release. Run 14's databases were lost with its build machine. Run 16
+rebuilt the block from an empty build folder and routed it to 0
+violations in one leg; its timing rounds, repair and sign-off follow
+(`runs/16_rebuild.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -260,11 +261,17 @@ The following are known and not yet closed:
   sign-off leaves false markers out; 47 others remain. A route that runs to
   its end in one leg is the better base (`runs/15_rebuild.rst`, sections 8
   and 9).
-- The build machine was replaced and run 14's databases were lost. Run 15
-  rebuilds the block from an empty build folder; a full rebuild takes
-  longer than one working day on this machine (detailed route alone 5
-  hours 44 minutes in run 14, the timing rounds about 3.5 hours), so `make
-  signoff` from a clean checkout has not yet run to its end.
+- The build machine was replaced twice, and run 14's and run 15's
+  databases were lost with it. Run 16 rebuilt the block from an empty
+  build folder on a faster machine: 30 minutes to global route, and the
+  router ran to 0 violations in one leg of 3 hours 4 minutes with run 14's
+  count at every pass (`runs/16_rebuild.rst`). `make signoff` from a clean
+  checkout, with both ECO revisions, has not yet run to its end.
+- The ECO revisions' benches read the frozen revision's case tables until
+  commit 2382f15, because the sign-off runs every bench from the project's
+  root: ECO A's new group rule and ECO B's bypass bit were never exercised
+  at sign-off, and a mutant of ECO B's bypass logic survived. Each patched
+  bench now reads its own tree's tables (`runs/16_rebuild.rst`, section 2).
 - In the timing ECO route, a held net's M2 wire over a new cell kept 2
   shorts for 30 passes. Nets with M1 or M2 shapes within a row height of a
   changed cell are now freed and routed again (735 nets at 96 cells in the
