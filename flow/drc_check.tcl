@@ -24,8 +24,11 @@ if {$report ne $final} {
   file copy $report $final
 }
 
-# Nets for drc_route.tcl, none once the repair is done
-set nets [drc_marker_nets $block $report $tag $::env(RESULTS_DIR)/5_8_drc_seen.txt]
+# Nets for drc_route.tcl, none once the repair is done. The checker's
+# tiles are 7 global-route cells wide.
+set grid_x [[$block getGCellGrid] getGridX]
+set tile [expr {7.0 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / [$block getDbUnitsPerMicron]}]
+set nets [drc_marker_nets $block $report $tag $::env(RESULTS_DIR)/5_8_drc_seen.txt $tile]
 set file [open $::env(RESULTS_DIR)/5_8_drc_nets.txt w]
 foreach name $nets {
   puts $file $name

@@ -13,7 +13,23 @@
 # cleared by routing its nets again, and is left: the checker reports false
 # markers at the edges of its tiles, which routing cannot clear. The keys
 # of the markers are kept in seen_file for the next check.
-proc drc_marker_nets {block report tag {seen_file ""}} {
+# With tile set (um), a marker with an edge within 50 nm of a multiple of
+# tile is left too. The checker's tiles are 7 global-route cells wide, and
+# on run 16's route, which the router had ended at 0 violations, all 796
+# markers of the checker lay within 42 nm of their edges. The sign-off's
+# routing check leaves such false markers out, and routing their nets
+# again, clock nets among them, only moves wires that were right.
+proc drc_tile_edge {bbox tile} {
+  foreach value [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?} $bbox] {
+    set offset [expr {fmod($value, $tile)}]
+    if {$offset <= 0.05 || $tile - $offset <= 0.05} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drc_marker_nets {block report tag {seen_file ""} {tile 0}} {
   set seen {}
   if {$seen_file ne "" && [file exists $seen_file]} {
     set file [open $seen_file]
@@ -50,10 +66,15 @@ proc drc_marker_nets {block report tag {seen_file ""}} {
   set names {}
   set keys {}
   set left 0
+  set edges 0
   foreach marker $markers {
     dict incr counts "[dict get $marker type] on [dict get $marker layer]"
     set key "[dict get $marker type] on [dict get $marker layer] at [dict get $marker bbox]"
     lappend keys $key
+    if {$tile > 0 && [drc_tile_edge [dict get $marker bbox] $tile]} {
+      incr edges
+      continue
+    }
     if {[dict exists $seen $key]} {
       puts "$tag: left, as in the previous check: $key, sources [dict get $marker srcs]"
       incr left
@@ -90,7 +111,7 @@ proc drc_marker_nets {block report tag {seen_file ""}} {
       puts "$tag: no net to route again at [dict get $marker type] [dict get $marker bbox] on [dict get $marker layer], sources [dict get $marker srcs]"
     }
   }
-  puts "$tag: [llength $markers] markers, $left of them as in the previous check"
+  puts "$tag: [llength $markers] markers, $edges of them at the checker's tile edges, $left as in the previous check"
   dict for {key count} $counts {
     puts "$tag:   $count $key"
   }

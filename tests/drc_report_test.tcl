@@ -43,4 +43,24 @@ if {[catch {drc_marker_nets NULL $dir/one_net.rpt test $seen} nets]} {
 }
 file delete $seen
 
+# A marker at the edge of the checker's tiles is left
+foreach {tile expected} {3.99 1 10.0 0 1.9 0} {
+  set edge [drc_tile_edge "(1.0000, 2.0000) - (3.0000, 4.0000)" $tile]
+  if {$edge != $expected} {
+    puts "MISS  tile edge test with $tile um tiles gave $edge, not $expected"
+    incr misses
+  } else {
+    puts "PASS  tile edge test with $tile um tiles gives $expected"
+  }
+}
+if {[catch {drc_marker_nets NULL $dir/one_net.rpt test "" 3.99} nets]} {
+  puts "MISS  one_net.rpt with its marker at a tile edge: $nets"
+  incr misses
+} elseif {[llength $nets] != 0} {
+  puts "MISS  one_net.rpt with its marker at a tile edge gave [llength $nets] nets"
+  incr misses
+} else {
+  puts "PASS  one_net.rpt with its marker at a tile edge gives 0 nets"
+}
+
 exit [expr {$misses > 0}]
