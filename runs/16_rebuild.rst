@@ -103,3 +103,68 @@ its ``misses``, ``longforms`` and ``stalls`` runs failed, for example:
    BENCH FAIL cycle 654 (768516): ren slot 3 of 7: fetch #66 (block 52, a hit) micro-op 3 writes vtype or VL, so it must be the last of its group
 
 The base bench is unchanged (``make bench``: 16 of 16 items pass).
+
+3. Timing Rounds
+================
+
+The rounds ran from 07:02 to 07:53 on the finished route. Slack in ps on
+the extraction read at the start of each round (slew misses are pins over
+0.32 ns), from the rounds' logs:
+
+===== ============= ========= ============ ==================================
+Round Setup, hold   Slew      Cells, nets  Router violations by pass
+===== ============= ========= ============ ==================================
+1     +13.8, -17.0  209       183, 257     4,301  840  475  43  22  22  0
+2     +9.7, -11.2   31        45, 81       1,379  152  86  5  5  0
+3     +7.2, +4.7    0         1, 2         20  2  0
+4     +7.2, +5.0    0         0, 0         none: nothing changed
+===== ============= ========= ============ ==================================
+
+Rounds 1 and 2 repeated run 15's second attempt in their figures, with the
+constant net ``u_decode_queue/_2659_`` given 85 tie cells in round 1.
+Round 3 changed one cell, and round 4 found no slew miss and setup and
+hold at +7.2 and +5.0 ps, and changed nothing; the leaf
+``clknet_leaf_188_core_clk_regs`` again read 52.2 ps at SS against the
+stage's 52 ps target, which it cannot split (the limit is 60 ps at TT).
+
+4. The Checker on the Finished Route
+====================================
+
+The repair's first check after the rounds read 915 markers. To learn
+which of them the rounds had made, the router checker was also run, in a
+session of its own on 3 threads, on ``5_2_route.odb``, the route that the
+router had ended at 0 violations:
+
+.. code-block:: text
+
+   524 Lef58EolKeepOut
+    98 Metal Spacing
+    78 Corner Spacing
+    59 Lef58SpacingEndOfLine
+    37 Min Width
+
+All 796 lie within 42 nm of an edge of the checker's tiles, which are 7
+global-route cells (3.99 um) wide, as gcd's false markers did (run 15's
+record, section 2). The same test on the 915 markers after the rounds
+leaves 804 at the tile edges and 111 elsewhere (44 corner spacing on M2,
+24 end-of-line keep-out on M4, 11 corner spacing on M4, 7 end-of-line
+spacing on M4, and 25 others), which are the markers that the rounds'
+held-net routes made. Run 15's counts on its resumed route (820 on the
+snapshot, 970 after the rounds) are therefore mostly the checker's false
+markers too, and not a fault of the snapshot.
+
+The sign-off's routing check leaves the tile-edge markers out. The repair
+did not: its first pass was to route 470 nets again, among them the
+clock nets of 60 markers on clock nets alone, all of which lay at tile
+edges. From commit ebff920 the repair leaves a marker with an edge within
+50 nm of a tile edge, and its first check routes 122 nets for the 111
+others. The test is the repair's own, on the box that the checker
+reports; a real marker that happens to lie within 50 nm of a tile edge
+(about one in ten by chance) is left to the sign-off. ``make
+script-tests`` reads a marker at a tile edge and checks the test against
+two other tile sizes; with the test disabled it reported two misses.
+
+The first repair, with the old test, had been routing its 470 nets when
+the kernel killed it for memory, at 08:33, as a probe loaded the
+database beside it. The repair was started again at 08:36 from the
+rounds' database with commit ebff920.
