@@ -164,7 +164,8 @@ reports; a real marker that happens to lie within 50 nm of a tile edge
 script-tests`` reads a marker at a tile edge and checks the test against
 two other tile sizes; with the test disabled it reported two misses.
 
-The first repair, with the old test, had been routing its 470 nets when
-the kernel killed it for memory, at 08:33, as a probe loaded the
-database beside it. The repair was started again at 08:36 from the
-rounds' database with commit ebff920.
+The first repair, with the old test, had routed its 470 nets for four
+minutes when the kernel killed it for memory at 08:04, because the
+checker on ``5_2_route.odb`` above had been started beside it. The repair
+was started again at 08:15 from the rounds' database with commit
+ebff920.
