@@ -252,15 +252,21 @@ The following are known and not yet closed:
   marker on clock nets alone has its clock nets routed again, which moves
   the insertion delay of their flops; the timing check after the repair
   times it. Markers left after the last pass go to the sign-off.
+- The router checker reports false markers at the edges of its 3.99 um
+  tiles: on run 16's route, which the router had ended at 0 violations, it
+  read 796 markers, all within 42 nm of a tile edge. The sign-off leaves
+  such markers out, and from commit ebff920 the repair leaves every marker
+  with an edge within 50 nm of a tile edge. The test is the flow's own
+  reading of the marker's box, so a real marker that lies that close to a
+  tile edge (about one in ten by chance) is left to the sign-off
+  (`runs/16_rebuild.rst`, section 4).
 - Run 15's route was resumed from the router's pass 4 snapshot after a
   session stop, and the router checker read 820 markers on that snapshot
-  where the router had counted 40 for the pass; the cause of the
-  difference was not found. The repair after the checker took the block
-  from 970 markers after the timing rounds to 240 in its first cycle, 193
-  of which lie within 50 nm of the checker's tile edges, where the
-  sign-off leaves false markers out; 47 others remain. A route that runs to
-  its end in one leg is the better base (`runs/15_rebuild.rst`, sections 8
-  and 9).
+  where the router had counted 40 for the pass. Run 16 showed that the
+  checker reads as many false markers at its tile edges on a finished
+  route, so most of run 15's count was not the snapshot's
+  (`runs/15_rebuild.rst`, sections 8 and 9; `runs/16_rebuild.rst`,
+  section 4).
 - The build machine was replaced twice, and run 14's and run 15's
   databases were lost with it. Run 16 rebuilt the block from an empty
   build folder on a faster machine: 30 minutes to global route, and the
