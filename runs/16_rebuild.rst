@@ -169,3 +169,37 @@ minutes when the kernel killed it for memory at 08:04, because the
 checker on ``5_2_route.odb`` above had been started beside it. The repair
 was started again at 08:15 from the rounds' database with commit
 ebff920.
+
+5. Repair After the Checker, First Cycle
+========================================
+
+The repair's first cycle ran from 08:15 to 08:49 with commit ebff920, each
+pass in about 10 minutes. Counts from the stage's logs; "tile edges" are
+the markers that the repair leaves by its tile-edge test, "seen" those
+found at the same place by the previous check, and the slack after each
+release is the release's own timing on unextracted new wires:
+
+====== ========= ========== ====== ============= ============================ ===============
+Check  Markers   Tile edges Seen   Nets routed   Router violations by pass    After release
+====== ========= ========== ====== ============= ============================ ===============
+1.1    915       804        0      122           1,346  305  198  17  6  6  0 +7.5, +4.5 ps
+1.2    853       803        2      37            616  129  67  10  10  0      +7.7, +4.6 ps
+1.3    839       806        7      22            375  64  38  0               +6.1, +3.5 ps
+final  832       807        6      --            --                           --
+====== ========= ========== ====== ============= ============================ ===============
+
+Markers away from the tile edges fell from 111 to 25 (6 end-of-line
+keep-out on M2, 3 each on M3, M4 and M5, 6 corner spacing, 4 end-of-line
+spacing), 6 of them left as seen. No release read a slew miss. The
+timing check on extracted wires after the cycle read +6.1 ps setup and
++3.5 ps hold, both met but under the stage's 5 ps hold margin, and its
+round changed 10 cells and 20 nets, so the second cycle started at 08:55.
+
+6. State at Landing
+===================
+
+At 09:15 the second repair cycle was running; no final database, GDS or
+sign-off of run 16 existed. The make goes on to fill, finish and GDS, and
+a script started beside it then runs the sign-off of the base, the own
+checks, and ECO A and ECO A+B at 8 threads, each after the other. Their
+results are not in this record.
