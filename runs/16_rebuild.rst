@@ -192,7 +192,7 @@ Markers away from the tile edges fell from 111 to 25 (6 end-of-line
 keep-out on M2, 3 each on M3, M4 and M5, 6 corner spacing, 4 end-of-line
 spacing), 6 of them left as seen. No release read a slew miss. The
 timing check on extracted wires after the cycle read +6.1 ps setup and
-+3.5 ps hold, both met but under the stage's 5 ps hold margin, and its
++3.5 ps hold, the hold under the stage's 5 ps margin, and its
 round changed 10 cells and 20 nets, so the second cycle started at 08:55.
 
 6. State at Landing

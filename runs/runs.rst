@@ -35,6 +35,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 15   run 14 rebuilt, empty build    global rt.  +10.5     0.0        +15.0    0         --    71,002 cells, 49%
 15   route resumed, timing rounds   detail rt.  +9.8      0.0        +5.4     0         820   --
 16   run 15 rebuilt, one-leg route  detail rt.  --        --         --       0         0     71,002 cells, 49%
+16   timing rounds, repair cycle 1  detail rt.  +6.1      0.0        +3.5     0         832   --
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -84,3 +85,7 @@ empty build folder on a replaced, faster machine, and lets the router run
 to its end in one leg. Its row gives the router's count after its last
 pass (pass 16), reached after the same counts at every pass as run 14's
 route.
+Its second row is the timing check on extracted wires after the timing
+rounds and the first cycle of the repair after the router checker; its
+DRC column is the checker's count after that cycle, of which 807 lie at
+the checker's tile edges and 25 elsewhere.
