@@ -198,7 +198,7 @@ round changed 10 cells and 20 nets, so the second cycle started at 08:55.
 6. State at Landing
 ===================
 
-At 09:15 the second repair cycle was running; no final database, GDS or
+At 09:00 the second repair cycle was running; no final database, GDS or
 sign-off of run 16 existed. The make goes on to fill, finish and GDS, and
 a script started beside it then runs the sign-off of the base, the own
 checks, and ECO A and ECO A+B at 8 threads, each after the other. Their
