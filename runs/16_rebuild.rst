@@ -198,8 +198,11 @@ round changed 10 cells and 20 nets, so the second cycle started at 08:55.
 6. State at Landing
 ===================
 
-At 09:00 the second repair cycle was running; no final database, GDS or
-sign-off of run 16 existed. The make goes on to fill, finish and GDS, and
+At 09:07 the second repair cycle was running. Its timing round routed
+its 20 nets to 0 violations (442, 60, 9, 0 by pass), and its first check
+read 851 markers: 808 at the tile edges, 25 left as seen in the first
+cycle, and 18 new ones on 9 nets. No final database, GDS or sign-off of
+run 16 existed. The make goes on to fill, finish and GDS, and
 a script started beside it then runs the sign-off of the base, the own
 checks, and ECO A and ECO A+B at 8 threads, each after the other. Their
 results are not in this record.
