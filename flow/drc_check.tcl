@@ -28,9 +28,16 @@ if {$report ne $final} {
 # tiles are 7 global-route cells wide.
 set grid_x [[$block getGCellGrid] getGridX]
 set tile [expr {7.0 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / [$block getDbUnitsPerMicron]}]
-set nets [drc_marker_nets $block $report $tag $::env(RESULTS_DIR)/5_8_drc_seen.txt $tile]
+set nets [drc_marker_nets $block $report $tag $::env(RESULTS_DIR)/5_8_drc_seen.txt $tile widen]
+set neighbours [drc_neighbour_nets $block $widen $drc_neighbour_um]
+puts "$tag: [llength $neighbours] signal nets of the cells within $drc_neighbour_um um of the [llength $widen] markers of the wider repair"
+set names [dict create]
+foreach name [concat $nets $neighbours] {
+  dict set names $name 1
+}
+puts "$tag: [dict size $names] nets to route again in all"
 set file [open $::env(RESULTS_DIR)/5_8_drc_nets.txt w]
-foreach name $nets {
+foreach name [dict keys $names] {
   puts $file $name
 }
 close $file
