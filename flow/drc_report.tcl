@@ -10,15 +10,17 @@
 # repair times it.
 # A report line of no known form stops the stage.
 # A marker that the previous check also found, at the same place, was not
-# cleared by routing its nets again. Its nets are held against wires that
-# stay fixed, clock wires among them, and the router does not judge every
-# rule between its own wire and a fixed one: on run 16, 25 such markers
-# outlived three passes, 8 of the 10 places with a clock wire or a wire of
-# a neighbouring cell as the other source. So a marker found twice gets one
-# wider repair: all its routed nets, clocks too, and the signal nets of the
-# standard cells within drc_neighbour_um of it (drc_neighbour_nets). A
-# marker found three times or more is left, to the sign-off. seen_file
-# keeps each marker's key with the number of checks that found it.
+# cleared by routing its nets again. The repair holds every other wire,
+# and the router does not judge every rule between its own wire and a
+# held one: on run 16, 25 such markers at 11 places outlived the first
+# cycle; at 4 of them the other source was a clock wire, which the repair
+# had held, and at 7 both sources were signal nets that it had routed
+# again together. So a marker found twice gets one wider repair: all its
+# routed nets, clocks too, and the signal nets of the standard cells within
+# drc_neighbour_um of it (drc_neighbour_nets), so that the wires around it
+# can move as well. A marker found three times or more is left, to the
+# sign-off. seen_file keeps each marker's key with the number of checks
+# that found it.
 # With tile set (um), a marker with an edge within 50 nm of a multiple of
 # tile is left too. The checker's tiles are 7 global-route cells wide, and
 # on run 16's route, which the router had ended at 0 violations, all 796

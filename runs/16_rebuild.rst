@@ -206,3 +206,26 @@ run 16 existed. The make goes on to fill, finish and GDS, and
 a script started beside it then runs the sign-off of the base, the own
 checks, and ECO A and ECO A+B at 8 threads, each after the other. Their
 results are not in this record.
+
+7. Stopped and Resumed
+======================
+
+The session's stop ended the make during the second cycle's timing
+extraction. Its last check (2.2) had read 832 markers: 807 at the tile
+edges, the 25 of the first cycle left as seen, and no net to route
+again, so the repair of the second cycle had ended. ``make final
+FLOW_THREADS=12``, started again at 09:20, took ``5_route.odb`` as it
+stood, because its date was newer than its inputs', and ran fill,
+finish and GDS (09:20 to 09:24). The second cycle's timing check on
+extracted wires was therefore not run by the make. This is a gap in the
+resume: the repair stage has no saved state between its cycles, so a
+stop inside it leaves a database that the next make takes as done.
+
+The 25 markers left as seen lay at 11 places (each is in the stage's
+log). At 4 of them the other source of the marker was a clock wire (row
+and line clocks of ``u_valid_array``, ``clknet_3_3_0_core_clk``), which
+the repair had held while it routed the signal net; at the 7 others both
+sources were signal nets, routed again together, and the router had
+ended at 0 violations of its own. Commit eb48e2f gives a marker found by
+two checks one wider repair (its nets, clocks too, and the signal nets of
+the cells within 1 um) before it is left; run 17 runs the repair with it.
