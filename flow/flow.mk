@@ -22,12 +22,14 @@ FLOW_ECO_ROUNDS ?= 1 2 3 4
 # routes of the ECO stages hold every other net as fixed wiring, and the
 # router does not judge every rule between a fixed shape and its own wire;
 # each pass checks the released wires and routes the nets of the markers
-# again. A last check always runs and its report is the stage's record.
+# again, a marker that outlives its repair with more nets around it
+# (flow/drc_report.tcl), so that one found by four checks is left. A last
+# check always runs and its report is the stage's record.
 # The rerouted nets can move timing, so each repair is followed by a timing
 # check on extracted wires, and a miss gets a timing round and a repair
 # again, up to FLOW_DRC_CYCLES times. A miss after the last repair is left
 # to the sign-off.
-FLOW_DRC_PASSES ?= 1 2 3
+FLOW_DRC_PASSES ?= 1 2 3 4 5
 FLOW_DRC_CYCLES ?= 1 2 3
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it is
