@@ -226,6 +226,6 @@ log). At 4 of them the other source of the marker was a clock wire (row
 and line clocks of ``u_valid_array``, ``clknet_3_3_0_core_clk``), which
 the repair had held while it routed the signal net; at the 7 others both
 sources were signal nets, routed again together, and the router had
-ended at 0 violations of its own. Commit eb48e2f gives a marker found by
-two checks one wider repair (its nets, clocks too, and the signal nets of
-the cells within 1 um) before it is left; run 17 runs the repair with it.
+ended at 0 violations of its own. Run 17 (``runs/17_checker.rst``) takes
+the repair up from here, and finds that the tile-edge test of section 4
+had also left real markers.

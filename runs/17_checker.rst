@@ -1,0 +1,88 @@
+==========================================================
+Run 17: The Router Checker's False Markers, and the Repair
+==========================================================
+
+1. Run
+======
+
+Run 17 starts from run 16's build folder (``runs/16_rebuild.rst``),
+copied, at the database after the timing rounds (``5_7_timing.odb``), and
+runs the repair after the router checker again with ``make final
+FLOW_THREADS=12``. Run 16's repair had ended with 25 markers away from the
+checker's tile edges, left because two checks in a row had found them.
+Only the repair stage and the stages after it run again, since the flow
+stamps its inputs by content.
+
+2. First Attempt: a Wider Repair
+================================
+
+Commits eb48e2f and b809420 gave a marker found by two checks one wider
+repair: all its routed nets, clock nets too, and the signal nets of the
+standard cells within 1 um of it. The attempt started at 09:25. Counts
+from its log ("tile edges" are the markers that the repair left by its
+3.99 um tile-edge test):
+
+====== ========= ========== ============== ===========
+Check  Markers   Tile edges Wider repair   Nets routed
+====== ========= ========== ============== ===========
+1.1    915       804        0              122
+1.2    853       803        2              125 (86 neighbours)
+1.3    858       799        0              48
+final  838       798        0              --
+====== ========= ========== ============== ===========
+
+The wider repair cleared its 2 markers (both with a clock wire as the
+other source), but the 86 neighbour nets that it routed again met held
+wires in their turn: the next check read 59 markers away from the tile
+edges, against 33 at the same check of run 16. The timing check after the
+cycle read one pin over its slew limit and its round changed 3 cells. The
+attempt was stopped at 10:21, before the second cycle's first check.
+
+3. The Checker's False Markers
+==============================
+
+The checker works in tiles of 7 global-route cells, the database's own
+grid giving tiles of 3.99 um. Checks of run 16's databases with the grid
+set to other tile sizes, in the way that the sign-off's routing check sets
+it (probe scripts, not part of the flow; 45 to 54 s each at 14 threads,
+24.8 GB):
+
+======================================= ======== ======== ========== ======
+Database                                3.99 um  17 um    13 um      17 and 13 um
+======================================= ======== ======== ========== ======
+``5_2_route.odb`` (router: 0)           796      86       286        0
+``5_route.odb`` (after run 16's repair) 832      116      303        33
+======================================= ======== ======== ========== ======
+
+The false markers of a check lie on lines of its own grid, about 4 um
+inside or outside each tile edge (17 um tiles: y = 54.99 um, 4.00 um above
+the edge at 50.99 um, with markers from x = 8 to 231 um; x = 122.98 um,
+4.00 um right of the edge at 118.97 um; 13 um tiles: y = 22.0, 35.0, 113.0
+and 178.0 um, 4.0 um below edges). At 3.99 um tiles those lines fall
+within a few nm of other tile edges, which is why all 796 markers on the
+router's finished route lay within 42 nm of them. On the router's finished
+route no marker is in both the 17 um and the 13 um check, and after run
+16's repair 33 are, at 17 places: the 11 places that run 16's repair had
+left, and 6 more that its tile-edge test had left as false (for example
+corner spacing on M2 at 47.84 152.17 um and at 251.42 48.15 um). The
+sign-off's routing check ran on one strip of run 16's final database
+before it was stopped, and read 7 markers there: the real ones at 47.84
+152.17 and 65.95 22.34 um, and 5 on its own grid lines.
+
+4. Second Attempt: Two Checks
+=============================
+
+From commit d18c296 the repair checks twice, with 17 um and 13 um tiles,
+and takes as real only the markers that both checks report at the same
+place; the tile-edge test is gone. A marker that outlives its repair is
+routed with its clock nets at its second finding, with the neighbours'
+nets at its third, and left at its fourth; a cycle has five passes. Each
+check of the two takes under a minute, against 6 minutes for the one
+check before. ``make script-tests`` reads two reports with no marker in
+common, and the steps of the wider repair; with the common test replaced
+by "always" and with a marker left at its third finding, it reported one
+miss each.
+
+The second attempt started at 11:57. Its first check read 200 markers
+with 17 um tiles and 390 with 13 um tiles, 117 of them in both, and
+routes their 127 nets.
