@@ -252,14 +252,16 @@ The following are known and not yet closed:
   marker on clock nets alone has its clock nets routed again, which moves
   the insertion delay of their flops; the timing check after the repair
   times it. Markers left after the last pass go to the sign-off.
-- The router checker reports false markers at the edges of its 3.99 um
-  tiles: on run 16's route, which the router had ended at 0 violations, it
-  read 796 markers, all within 42 nm of a tile edge. The sign-off leaves
-  such markers out, and from commit ebff920 the repair leaves every marker
-  with an edge within 50 nm of a tile edge. The test is the flow's own
-  reading of the marker's box, so a real marker that lies that close to a
-  tile edge (about one in ten by chance) is left to the sign-off
-  (`runs/16_rebuild.rst`, section 4).
+- The router checker (`drt::check_drc`) reports false markers on lines
+  of its own tile grid, about 4 um from each tile edge: on run 16's route,
+  which the router had ended at 0 violations, it read 796 markers with the
+  database's 3.99 um tiles, 86 with 17 um tiles and 286 with 13 um tiles,
+  and none was in both of the last two. The repair's first test (from
+  commit ebff920: leave a marker within 50 nm of a 3.99 um tile edge) left
+  6 real places as false. From commit d18c296 the repair checks with 17 um
+  and 13 um tiles and takes only the markers that both report; a real
+  marker that one of the two checks misses is left to the sign-off
+  (`runs/17_checker.rst`, section 3).
 - Run 15's route was resumed from the router's pass 4 snapshot after a
   session stop, and the router checker read 820 markers on that snapshot
   where the router had counted 40 for the pass. Run 16 showed that the
