@@ -83,6 +83,46 @@ common, and the steps of the wider repair; with the common test replaced
 by "always" and with a marker left at its third finding, it reported one
 miss each.
 
-The second attempt started at 11:57. Its first check read 200 markers
-with 17 um tiles and 390 with 13 um tiles, 117 of them in both, and
-routes their 127 nets.
+The second attempt started at 11:57 with commit d18c296 and ended with
+fill, finish and GDS at 13:43. Counts from its log: markers of each check
+with 17 um and 13 um tiles, the markers that both reported, how many of
+those a previous check had found too, and the nets that the pass routed
+again (a final check routes nothing; its nets are listed for the record):
+
+====== ====== ====== ====== ============ ============
+Check  17 um  13 um  Both   Found again  Nets
+====== ====== ====== ====== ============ ============
+1.1    200    390    117    0            127
+1.2    128    324    45     2            45
+1.3    122    317    39     4            33
+1.4    101    296    18     0            19
+1.5    87     282    4      0            7
+1.fin  85     280    2      0            (3)
+2.1    89     284    6      2            5
+2.2    84     279    1      0            2
+2.3    84     279    1      0            2
+2.4    84     279    1      0            2
+2.5    84     279    1      0            2
+2.fin  84     279    1      0            (2)
+3.1    84     279    1      1            2
+3.2    83     278    0      0            0
+====== ====== ====== ====== ============ ============
+
+The markers fell from 117 to 2 in the first cycle. The timing check on
+extracted wires after it read +9.4 ps setup and +4.5 ps hold, under the
+stage's 5 ps margin, and one pin over its slew limit; its round changed 3
+cells. The second cycle's one marker stayed new at every check (a
+different place each time or the same one cleared and made again; the
+log does not say which), and its timing check read 2 pins over their
+slew limit, whose round changed 2 cells. In the third cycle the marker
+left from the second was routed with its clock nets at its second
+finding, and the next check read 0. The timing check after it read
++9.9 ps setup, +5.2 ps hold and 0 pins over their slew limit on
+extracted wires, so the stage ended with the repaired route
+(``5_route.odb``, 13:32).
+
+5. Sign-off
+===========
+
+``signoff run signoff/uop_cache.toml --record`` was started on run 17's
+final database at 14:28.

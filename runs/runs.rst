@@ -36,6 +36,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 15   route resumed, timing rounds   detail rt.  +9.8      0.0        +5.4     0         820   --
 16   run 15 rebuilt, one-leg route  detail rt.  --        --         --       0         0     71,002 cells, 49%
 16   timing rounds, repair cycle 1  detail rt.  +6.1      0.0        +3.5     0         832   --
+17   repair with two checks         detail rt.  +9.9      0.0        +5.2     0         0     --
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -89,3 +90,11 @@ Its second row is the timing check on extracted wires after the timing
 rounds and the first cycle of the repair after the router checker; its
 DRC column is the checker's count after that cycle, of which 807 lie at
 the checker's tile edges and 25 elsewhere.
+
+Run 17 (``runs/17_checker.rst``) runs the repair after the router checker
+again on run 16's database after the timing rounds, with two checks of
+17 um and 13 um tiles whose common markers are taken as real. Its row is
+the timing check on extracted wires after the third repair cycle; its DRC
+column is the count of markers that both checks reported at the last
+check (the 17 um check alone read 83, the 13 um check 278, on lines of
+their own grids).
