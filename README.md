@@ -41,8 +41,14 @@ those rows are removed. Every open item stands in `signoff/pending`. The
 run was made stage by stage, not from a clean checkout, so it is not a
 release. Run 14's databases were lost with its build machine. Run 16
 rebuilt the block from an empty build folder and routed it to 0
-violations in one leg; its timing rounds, repair and sign-off follow
-(`runs/16_rebuild.rst`).
+violations in one leg (`runs/16_rebuild.rst`). Run 17 ran the repair
+after the router checker again on run 16's database after the timing
+rounds, with two checks of other tile sizes that leave the checker's
+false markers out, and took it to 0 markers that both checks report,
+with +9.9 ps setup, +5.2 ps hold and 0 slew misses on extracted wires at
+the timing ECO's own check (`runs/17_checker.rst`, layout in
+`runs/17_layout.png`). Its sign-off was running at this landing; the
+table below still gives run 14's sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
