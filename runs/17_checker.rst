@@ -125,4 +125,17 @@ extracted wires, so the stage ended with the repaired route
 ===========
 
 ``signoff run signoff/uop_cache.toml --record`` was started on run 17's
-final database at 14:28.
+final database at 14:28. It ended at 15:00 with the verdict line
+
+.. code-block:: text
+
+   SIGNOFF FAIL uop_cache (not signed off): 25 passed; failed: routing, drc, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each of the three failures was the same item: "nothing fails under the
+pending row ...: remove the row". Every other item of routing (0
+markers), drc (124 of 620 windows; 41,772 markers in 16 rules that stock
+blocks break too, not judged) and electrical passed, as did slack,
+corners, clocks, lvs, power, ir, equiv, bench, coverage, mutants and
+gatesim. The three rows are removed from ``signoff/pending``; the
+sign-off without them has not yet been run.
+

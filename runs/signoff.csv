@@ -7,16 +7,16 @@ uop_cache,bench_hit_window_start_ns,1265
 uop_cache,bench_miss_insts_per_cycle,2
 uop_cache,bench_same_bank_uops_per_cycle,4
 uop_cache,bench_stall_uops_per_cycle,1.8
-uop_cache,cell_area_um2,11702.4
+uop_cache,cell_area_um2,11706.5
 uop_cache,core_area_um2,57937.7
 uop_cache,die_area_um2,59008.9
 uop_cache,excepted_endpoints,572
 uop_cache,exceptions,10
-uop_cache,hold_slack_ns,0.005113
+uop_cache,hold_slack_ns,0.005208
 uop_cache,max_delays_ns,1.176
 uop_cache,period_ns,1.176
-uop_cache,power_mw,74.7446
-uop_cache,setup_slack_ns,0.007024
+uop_cache,power_mw,74.7438
+uop_cache,setup_slack_ns,0.009891
 uop_cache,synth_cells,56082
 uop_cache,timed_endpoints,58776
-uop_cache,wire_length_um,896068
+uop_cache,wire_length_um,896097

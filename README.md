@@ -47,8 +47,16 @@ rounds, with two checks of other tile sizes that leave the checker's
 false markers out, and took it to 0 markers that both checks report,
 with +9.9 ps setup, +5.2 ps hold and 0 slew misses on extracted wires at
 the timing ECO's own check (`runs/17_checker.rst`, layout in
-`runs/17_layout.png`). Its sign-off was running at this landing; the
-table below still gives run 14's sign-off figures.
+`runs/17_layout.png`). Its sign-off (`signoff run
+signoff/uop_cache.toml --record`, 14:28 to 15:00, figures in
+`runs/signoff.csv`) passed every check of the design: timing at every
+corner and mode (+9.9 ps setup at SS, +5.2 ps hold), routing (0 markers),
+DRC on 124 of 620 windows, LVS, electrical, clocks, power, IR drop,
+equivalence, the bench, coverage and the mutants. Its verdict was still
+FAIL, because the routing, drc and electrical rows of `signoff/pending`
+then matched nothing; those rows are removed, and the sign-off has not
+yet been run again without them. The table below still gives run 14's
+figures where run 17's are not yet copied in.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
