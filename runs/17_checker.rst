@@ -136,6 +136,18 @@ pending row ...: remove the row". Every other item of routing (0
 markers), drc (124 of 620 windows; 41,772 markers in 16 rules that stock
 blocks break too, not judged) and electrical passed, as did slack,
 corners, clocks, lvs, power, ir, equiv, bench, coverage, mutants and
-gatesim. The three rows are removed from ``signoff/pending``; the
-sign-off without them has not yet been run.
+gatesim. The three rows are removed from ``signoff/pending``.
 
+The same command without ``--record``, from 15:18 to 15:44 on the same
+database with the rows removed, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures line: setup_slack_ns=0.009891, hold_slack_ns=0.005208,
+power_mw=74.744, wire_length_um=8.961e+05, die_area_um2=59009,
+bench_hit_uops_per_cycle=8, bench_hit_latency_cycles=6. The database was
+made stage by stage across runs 16 and 17 (run 16's route and timing
+rounds, run 17's repair from a copy of its build folder), not by ``make
+signoff`` from a clean checkout.

@@ -22,7 +22,7 @@ and below the second row. Routing pictures are kept in the run records.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that measured it. The design is **not signed off**. The
+figure and the run that measured it. The base revision passed sign-off on run 17's databases; no release is signed off yet. The
 figures come from run 14's second rerun: run 14's routed database (router at
 0 violations) taken through fill, four timing ECO rounds, finish and GDS by
 `make final` at commit cde6f28, and judged with `signoff run
@@ -54,8 +54,11 @@ corner and mode (+9.9 ps setup at SS, +5.2 ps hold), routing (0 markers),
 DRC on 124 of 620 windows, LVS, electrical, clocks, power, IR drop,
 equivalence, the bench, coverage and the mutants. Its verdict was still
 FAIL, because the routing, drc and electrical rows of `signoff/pending`
-then matched nothing; those rows are removed, and the sign-off has not
-yet been run again without them. The table below still gives run 14's
+then matched nothing. With those rows removed, the same command without
+`--record` (15:18 to 15:44, same database) ended `SIGNOFF PASS uop_cache:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+The databases were made stage by stage across runs 16 and 17 and not by
+`make signoff` from a clean checkout, so this is not yet a release. The table below still gives run 14's
 figures where run 17's are not yet copied in.
 
 | Target | Limit | Measured | Run |
