@@ -125,14 +125,18 @@ $$($(1)_RESULTS)/eco_5_route.odb: $$($(1)_RESULTS)/eco_4_repair.odb $$($(1)_STAM
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_5_route
 
 # The release is followed by the base flow's repair after the router
-# checker (flow/flow.mk).
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/eco_5_route.odb $$($(1)_STAMPS)/release.sha
+# checker (flow/flow.mk). Both work on 5_route.odb in place, so the stage
+# is marked done by 5_route.ok, written last; a recipe stopped inside it
+# leaves no mark and runs again.
+$$($(1)_RESULTS)/5_route.ok: $$($(1)_RESULTS)/eco_5_route.odb $$($(1)_STAMPS)/release.sha
+	rm -f $$@
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/release.tcl RUN_LOG_NAME_STEM=eco_6_release
 	rm -f $$($(1)_RESULTS)/5_8_drc_seen.txt
 	cycle=1; $$(call drc_repair,$$($(1)_ORFS),$$($(1)_RESULTS))
+	touch $$@
 
 # Fill, final report and GDS as in the base flow
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/final.sha
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.ok $$($(1)_STAMPS)/final.sha
 	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) do-gds
 

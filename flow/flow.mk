@@ -116,7 +116,7 @@ place:        $(FLOW_RESULTS)/3_place.odb
 cts:          $(FLOW_RESULTS)/4_cts.odb
 grt:          $(FLOW_RESULTS)/5_1_grt.odb
 droute:       $(FLOW_RESULTS)/5_2_route.odb
-route:        $(FLOW_RESULTS)/5_route.odb
+route:        $(FLOW_RESULTS)/5_route.ok
 final:        $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
@@ -179,25 +179,48 @@ $(FLOW_RESULTS)/5_7_timing.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 	done
 	cp $(FLOW_RESULTS)/5_route.odb $@.new && mv $@.new $@
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_7_timing.odb $(FLOW_STAMPS)/drc.sha
-	cp $(FLOW_RESULTS)/5_7_timing.odb $@.new && mv $@.new $@
-	rm -f $(FLOW_RESULTS)/5_8_drc_seen.txt
+# The repair works on 5_route.odb in place, so the stage is marked done by
+# 5_route.ok, written last, and a recipe stopped inside the stage leaves no
+# mark and runs again. The database and the checker's seen markers after
+# each cycle are saved under drc_cycles/, keyed to the timing ECO's result
+# and the stage's scripts, and a recipe stopped inside a cycle resumes
+# after the last saved one.
+$(FLOW_RESULTS)/5_route.ok: $(FLOW_RESULTS)/5_7_timing.odb $(FLOW_STAMPS)/drc.sha
+	rm -f $@
+	key=$$(cat $(FLOW_STAMPS)/drc.sha $(FLOW_RESULTS)/5_7_timing.odb | sha1sum | cut -c1-16); \
+	saved=$(FLOW_RESULTS)/drc_cycles/$$key; \
+	last=$$(ls $$saved 2>/dev/null | sed -n 's/^cycle_\([0-9]*\)\.odb$$/\1/p' | sort -n | tail -1); \
+	if [ -n "$$last" ]; then \
+	  echo "checker repair: resuming after cycle $$last from $$saved"; \
+	  cp $$saved/cycle_$$last.odb $(FLOW_RESULTS)/5_route.odb || exit 1; \
+	  cp $$saved/cycle_$$last.seen $(FLOW_RESULTS)/5_8_drc_seen.txt || exit 1; \
+	else \
+	  rm -rf $(FLOW_RESULTS)/drc_cycles; mkdir -p $$saved; last=0; \
+	  cp $(FLOW_RESULTS)/5_7_timing.odb $(FLOW_RESULTS)/5_route.odb.new && mv $(FLOW_RESULTS)/5_route.odb.new $(FLOW_RESULTS)/5_route.odb || exit 1; \
+	  rm -f $(FLOW_RESULTS)/5_8_drc_seen.txt; \
+	fi; \
 	for cycle in $(FLOW_DRC_CYCLES); do \
+	  test $$cycle -le $$last && continue; \
 	  $(call drc_repair,$(ORFS),$(FLOW_RESULTS)); \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_extract_$$cycle \
-	    || { rm -f $@; exit 1; }; \
+	    || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_$$cycle \
 	    UOP_ECO_SETUP_MARGIN_PS=$(FLOW_ECO_SETUP_MARGIN_PS) UOP_ECO_HOLD_MARGIN_PS=$(FLOW_ECO_HOLD_MARGIN_PS) \
-	    || { rm -f $@; exit 1; }; \
+	    || exit 1; \
 	  test -f $(FLOW_RESULTS)/5_5_eco_timing.odb || break; \
 	  test $$cycle = $(lastword $(FLOW_DRC_CYCLES)) && break; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_route_$$cycle \
-	    || { rm -f $@; exit 1; }; \
+	    || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=5_10_drc_timing_release_$$cycle \
-	    || { rm -f $@; exit 1; }; \
+	    || exit 1; \
+	  touch $(FLOW_RESULTS)/5_8_drc_seen.txt; \
+	  cp $(FLOW_RESULTS)/5_8_drc_seen.txt $$saved/cycle_$$cycle.seen.new && mv $$saved/cycle_$$cycle.seen.new $$saved/cycle_$$cycle.seen || exit 1; \
+	  cp $(FLOW_RESULTS)/5_route.odb $$saved/cycle_$$cycle.odb.new && mv $$saved/cycle_$$cycle.odb.new $$saved/cycle_$$cycle.odb || exit 1; \
+	  rm -f $$saved/cycle_$$((cycle - 1)).odb; \
 	done
+	touch $@
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.ok $(FLOW_STAMPS)/final.sha
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

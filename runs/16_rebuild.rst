@@ -220,6 +220,10 @@ finish and GDS (09:20 to 09:24). The second cycle's timing check on
 extracted wires was therefore not run by the make. This is a gap in the
 resume: the repair stage has no saved state between its cycles, so a
 stop inside it leaves a database that the next make takes as done.
+The stage is now marked done by ``5_route.ok``, written at its end, and
+saves its database and seen markers after each cycle (``flow/flow.mk``);
+the resume was tried on a stub of the flow's steps, stopped inside the
+second cycle and resumed after the first, not on the block.
 
 The 25 markers left as seen lay at 11 places (each is in the stage's
 log). At 4 of them the other source of the marker was a clock wire (row

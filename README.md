@@ -158,7 +158,13 @@ the nets of its markers again, in up to three passes (`FLOW_DRC_PASSES`,
 `flow/drc_check.tcl`, `flow/drc_route.tcl`, then `flow/eco_timing_release.tcl`); a last
 check report, `5_8_drc_check_final.rpt`, is the stage's record. In the
 base, a timing check on extracted wires follows each repair, and a miss
-gets another timing round and repair (`FLOW_DRC_CYCLES`). `make
+gets another timing round and repair (`FLOW_DRC_CYCLES`). The repair
+works on `5_route.odb` in place, so the stage is marked done by
+`5_route.ok`, written last: a `make route` stopped inside the repair runs
+it again, and resumes after the last cycle saved under `drc_cycles/`
+(each ECO revision's release and repair starts again from its route).
+Before this, a stop inside the repair left a database that the next make
+took as done (`runs/16_rebuild.rst`, section 7). `make
 script-tests` reads sample checker reports, one of which must stop the
 reader.
 
