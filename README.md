@@ -22,66 +22,48 @@ and below the second row. Routing pictures are kept in the run records.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that measured it. The base revision passed sign-off on run 17's databases; no release is signed off yet. The
-figures come from run 14's second rerun: run 14's routed database (router at
-0 violations) taken through fill, four timing ECO rounds, finish and GDS by
-`make final` at commit cde6f28, and judged with `signoff run
-signoff/uop_cache.toml -D work=...` (`runs/14_route_legs.rst`, sections 13
-and 14). That sign-off passed 23 checks, among them timing at every corner
-and mode, port-register skew, clock slew, LVS (0 shorts, 0 opens, every
-database wire in the GDS), IR drop, power, equivalence, the bench, coverage
-and the mutants. Open: 94 routing markers and 3 DRC markers near the timing
-ECO's rerouted nets, and 86 pins over the slew limit on one constant net,
-whose fix (commit 10ec8a2) has not been through a routed round. The cause
-of the routing markers was later found on the platform's gcd design, and
-the flow now repairs after the router's checker (commit 27f81ff,
-`runs/15_rebuild.rst`); neither fix has run on this block yet. The lvs and
-clocks checks fail only because their pending rows now match nothing, and
-those rows are removed. Every open item stands in `signoff/pending`. The
-run was made stage by stage, not from a clean checkout, so it is not a
-release. Run 14's databases were lost with its build machine. Run 16
-rebuilt the block from an empty build folder and routed it to 0
-violations in one leg (`runs/16_rebuild.rst`). Run 17 ran the repair
-after the router checker again on run 16's database after the timing
-rounds, with two checks of other tile sizes that leave the checker's
-false markers out, and took it to 0 markers that both checks report,
-with +9.9 ps setup, +5.2 ps hold and 0 slew misses on extracted wires at
-the timing ECO's own check (`runs/17_checker.rst`, layout in
-`runs/17_layout.png`). Its sign-off (`signoff run
-signoff/uop_cache.toml --record`, 14:28 to 15:00, figures in
-`runs/signoff.csv`) passed every check of the design: timing at every
-corner and mode (+9.9 ps setup at SS, +5.2 ps hold), routing (0 markers),
-DRC on 124 of 620 windows, LVS, electrical, clocks, power, IR drop,
-equivalence, the bench, coverage and the mutants. Its verdict was still
-FAIL, because the routing, drc and electrical rows of `signoff/pending`
-then matched nothing. With those rows removed, the same command without
-`--record` (15:18 to 15:44, same database) ended `SIGNOFF PASS uop_cache:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-The databases were made stage by stage across runs 16 and 17 and not by
-`make signoff` from a clean checkout, so this is not yet a release. The table below still gives run 14's
-figures where run 17's are not yet copied in.
+figure and the run that measured it. The base revision passed sign-off on
+run 17's databases; no release is signed off yet, and the ECO revisions
+have not yet been signed off on this base.
+
+Run 16 rebuilt the block from an empty build folder at commit 5a2d4aa and
+routed it to 0 violations in one leg (`runs/16_rebuild.rst`). Run 17 took
+run 16's database after the timing rounds, copied, through the repair after
+the router checker with two checks of other tile sizes that leave the
+checker's false markers out, to 0 markers that both checks report, then
+fill, finish and GDS (`runs/17_checker.rst`, layout in
+`runs/17_layout.png`). Its sign-off (`signoff run signoff/uop_cache.toml
+--record`, figures in `runs/signoff.csv`) passed every check of the design;
+its verdict read FAIL only because the routing, drc and electrical rows of
+`signoff/pending` then matched nothing. With those rows removed (commit
+b34d278), the same command without `--record` on the same database ended
+`SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`. The figures below come from that run unless the
+row says otherwise. The databases were made stage by stage across runs 16
+and 17 and not by `make signoff` from a clean checkout, so this is not yet
+a release.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 14 |
-| Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 14 |
-| Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 14 |
-| Core clock 1.176 ns, setup at SS | WNS at least 0 | +7.0 ps; +189.2 ps at TT, +260.9 ps at FF | sign-off, run 14 second rerun |
-| Hold at every corner | at least 0 | +12.6 ps SS, +11.9 ps TT, +5.1 ps FF | sign-off, run 14 second rerun |
-| Port registers from the mean arrival | 5% of the period (58.8 ps) | 31.8 ps at SS, 26.8 ps at TT, 30.0 ps at FF (u_rp_if/u_req_sync/q at SS and TT) | sign-off, run 14 second rerun |
-| Clock slew | at most 60 ps | 48.2 ps at TT | sign-off, run 14 second rerun |
-| Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,073 placed | sign-off, run 14 |
-| Utilization, macros counted | 45% at placement | 45.1% placed (run 12), 49.2% final | runs 12 and 14 |
-| Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | sign-off, run 14 |
-| SLVT share | at most 28% of cells | 14.2% | `make own-checks`, run 14 |
-| Scan chains | 40, at most 400 flops | 40 chains shift 12,929 flops | `make own-checks`, run 14 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 14 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | sign-off, run 14 |
-| RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 14 |
-| Static IR drop | within 3% a rail | 1.91% | sign-off, run 14 second rerun |
-| Power | reported | 74.7 mW at TT, 13.4 mW of it clock (macro power from typical-only views: an estimate) | sign-off, run 14 second rerun |
-| Pin slew | at most 0.32 ns | 86 pins over at each corner, all on the constant net u_decode_queue/_2659_ (1.05 ns at SS); tie-cell replacement in the timing ECO from commit 10ec8a2 gave 0 on this database's extracted wires, not yet routed | sign-off, run 14 second rerun |
-| Routing, DRC, LVS | clean | router: 0 at the end of each ECO round; sign-off: 94 routing markers (corner spacing, end-of-line) and 3 DRC markers (M2.S.6, M4.S.2) on 124 of 620 windows; LVS 0 shorts, 0 opens, no wire missing | router logs and sign-off, run 14 second rerun |
+| Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 17 |
+| Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 17 |
+| Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 17 |
+| Core clock 1.176 ns, setup at SS | WNS at least 0 | +9.9 ps; +188.2 ps at TT, +261.4 ps at FF | sign-off, run 17 |
+| Hold at every corner | at least 0 | +10.6 ps SS, +11.2 ps TT, +5.2 ps FF | sign-off, run 17 |
+| Port registers from the mean arrival | 5% of the period (58.8 ps) | 31.7 ps at SS, 26.6 ps at TT, 30.0 ps at FF | sign-off, run 17 |
+| Clock slew | at most 60 ps | 48.2 ps at TT | sign-off, run 17 |
+| Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,226 placed | sign-off, run 17 |
+| Utilization, macros counted | 45% at placement | 45.1% placed (run 12), 49.2% final | run 12, `make own-checks` on run 17 |
+| Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | sign-off, run 17 |
+| SLVT share | at most 28% of cells | 14.2% of cells (9.6% of cell area) | `make own-checks`, run 17 |
+| Scan chains | 40, at most 400 flops | 40 chains shift 12,929 flops | `make own-checks`, run 17 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 17 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | sign-off, run 17 |
+| RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 17 |
+| Static IR drop | within 3% a rail | 1.91% (VSS), 1.77% (VDD) | sign-off, run 17 |
+| Power | reported | 74.7 mW at TT, 13.4 mW of it clock (macro power from typical-only views: an estimate) | sign-off, run 17 |
+| Pin slew and capacitance | at most 0.32 ns and the Liberty limit | 0 pins over at every corner and mode; worst slew 0.318 ns at FF | sign-off, run 17 |
+| Routing, DRC, LVS | clean | router checker: 0 markers that both checks report; sign-off: 0 routing violations, 0 shorts, 0 opens; DRC deck on 124 of 620 windows passed (41,772 markers in 16 rules that stock blocks break too, not judged by the command); LVS 0 shorts, 0 opens, no wire missing | repair log and sign-off, run 17 |
 
 Timing and power figures rest on the typical-only fakeram views with a 10%
 derate and are estimates. Runs are listed in `runs/runs.rst`.
