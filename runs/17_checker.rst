@@ -151,3 +151,44 @@ bench_hit_uops_per_cycle=8, bench_hit_latency_cycles=6. The database was
 made stage by stage across runs 16 and 17 (run 16's route and timing
 rounds, run 17's repair from a copy of its build folder), not by ``make
 signoff`` from a clean checkout.
+
+6. Clock Tree, Own Checks and Views
+===================================
+
+``make own-checks CHECK_DB=.../6_final.odb CHECK_TAG=run17`` on run 17's
+final database, from 16:21 on the next session's start (log lines):
+
+.. code-block:: text
+
+   scan_shift: PASS 40 chains, 12929 flops, 426 shift cycles
+   vt_share: PASS SLVT 14.2% of cells, limit 28%
+   utilization: PASS 49.2%, limit 60%
+   CLOCK PASS (slow and fast, each in a session of its own)
+
+Clock arrival at the sinks on extracted wires (``scripts/clock_report.tcl``,
+ps; spread is maximum less minimum):
+
+=================== ====== ======= ======= ======= ======= ====== ====== ====== ======
+Group               Sinks  SS min  SS mean SS max  SS sprd FF min FF mean FF max FF sprd
+=================== ====== ======= ======= ======= ======= ====== ====== ====== ======
+core_clk registers  12,702 583.1   612.8   772.4   189.2   346.6  369.4  442.2  95.6
+core_clk ports      1,369  594.7   608.2   636.4   41.7    355.0  374.4  399.3  44.3
+core_clk macros     12     567.4   579.6   595.4   28.0    333.5  344.6  354.1  20.6
+rp_clk registers    227    181.5   186.5   192.1   10.7    102.2  107.6  114.6  12.5
+=================== ====== ======= ======= ======= ======= ====== ====== ====== ======
+
+The sign-off of section 5 read clock slew 48.2 ps at TT (at most 60), port
+registers 31.7 ps from the mean at SS, 26.6 ps at TT and 30.0 ps at FF (at
+most 58.8), and clock power 13.4 mW of 74.7 mW at TT (an estimate, as the
+macro power rests on typical-only views). A count of the cells that drive
+a clock net in the final database (a one-off OpenROAD query, not a
+committed script) gave 6,331: 3,103 BUFx24, 2,578 BUFx2, 632 ICGx1 and 18
+other buffers.
+
+``make views`` on the same database (``VIEWS_DIR`` under the build cache,
+16:22 to 16:29) wrote the GDS, LEF abstract, netlist, SPEF, Liberty at the
+slow and fast corners each in a session of its own, and the SDC of both
+modes; its checks ended "layout views pass" (1,806 of 1,806 ports in the
+LEF, 303.966 x 194.130 um) and "netlist and timing views pass" (each
+Liberty model times 1,588 of 1,804 ports; median clock-to-output 693.0 ps
+slow and 423.0 ps fast).
