@@ -156,7 +156,7 @@ signoff`` from a clean checkout.
 ===================================
 
 ``make own-checks CHECK_DB=.../6_final.odb CHECK_TAG=run17`` on run 17's
-final database, from 16:21 on the next session's start (log lines):
+final database, started at 16:21 (log lines):
 
 .. code-block:: text
 
