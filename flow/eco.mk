@@ -83,7 +83,8 @@ $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/edit.sha,flow/eco/edit.tcl flow/legali
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/repair.sha,flow/eco/repair.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/route.sha,flow/eco/route.tcl flow/eco/reroute.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/release.sha,flow/eco/release.tcl flow/eco/reroute.tcl \
-  flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/eco_timing_release.tcl flow/eco_timing_common.tcl))
+  flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/eco_timing_release.tcl flow/eco_timing_common.tcl \
+  flow/eco_timing_extract.tcl flow/eco/repair_routed.tcl flow/eco_timing_route.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/final.sha,flow/final_prepare.tcl))
 
 # Design file of the patched tree for sign-off
@@ -125,7 +126,12 @@ $$($(1)_RESULTS)/eco_5_route.odb: $$($(1)_RESULTS)/eco_4_repair.odb $$($(1)_STAM
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_5_route
 
 # The release is followed by the base flow's repair after the router
-# checker (flow/flow.mk). Both work on 5_route.odb in place, so the stage
+# checker (flow/flow.mk). The routed wires are then extracted, and pins over
+# their slew or capacitance limit get buffers on their nets
+# (flow/eco/repair_routed.tcl), which are routed, released and repaired
+# after the checker once more (ECO A+B on run 17's base: 43 pins of the
+# scan-enable net that the patch had touched were over the slew limit
+# after its route). All of it works on 5_route.odb in place, so the stage
 # is marked done by 5_route.ok, written last; a recipe stopped inside it
 # leaves no mark and runs again.
 $$($(1)_RESULTS)/5_route.ok: $$($(1)_RESULTS)/eco_5_route.odb $$($(1)_STAMPS)/release.sha
@@ -133,6 +139,13 @@ $$($(1)_RESULTS)/5_route.ok: $$($(1)_RESULTS)/eco_5_route.odb $$($(1)_STAMPS)/re
 	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/release.tcl RUN_LOG_NAME_STEM=eco_6_release
 	rm -f $$($(1)_RESULTS)/5_8_drc_seen.txt
 	cycle=1; $$(call drc_repair,$$($(1)_ORFS),$$($(1)_RESULTS))
+	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_extract.tcl RUN_LOG_NAME_STEM=eco_7_extract
+	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=eco_7_repair_routed
+	if [ -f $$($(1)_RESULTS)/5_5_eco_timing.odb ]; then \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_route.tcl RUN_LOG_NAME_STEM=eco_7_route || exit 1; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing_release.tcl RUN_LOG_NAME_STEM=eco_7_release || exit 1; \
+	  cycle=2; $$(call drc_repair,$$($(1)_ORFS),$$($(1)_RESULTS)); \
+	fi
 	touch $$@
 
 # Fill, final report and GDS as in the base flow
