@@ -106,4 +106,85 @@ nets routed again), then 30, 9, 3, 5, and 0 at the final check (17:19 to
 4. Sign-off
 ===========
 
-To be written when the sign-off runs end.
+Both revisions were judged from run 17's checkout with the sign-off
+command alone on the machine, each with ``--record`` (figures in
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   signoff run signoff/uop_cache_eco_a.toml -D work=build/eco_a/flow -D base=build/flow --record
+   SIGNOFF PASS uop_cache_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/uop_cache_eco_ab.toml -D work=build/eco_ab/flow -D eco_a=build/eco_a/flow --record
+   SIGNOFF FAIL uop_cache_eco_ab (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+ECO A ran from 18:14 to 18:39 and ECO A+B from 18:39 to 19:00. Figures
+from each report:
+
+============================== ================ ================
+Figure                         ECO A            ECO A+B
+============================== ================ ================
+Setup, func, SS / TT / FF (ps) +9.8 / +185.0 /  +3.6 / +184.3 /
+                               +263.0           +260.9
+Hold, func, SS / TT / FF (ps)  +10.6 / +11.0 /  +10.3 / +11.1 /
+                               +5.2             +3.9
+Port registers from the mean   31.6 ps          30.8 ps
+Clock slew at TT               48.2 ps          47.4 ps
+Power at TT (estimate)         74.7 mW          74.3 mW
+Static IR drop                 1.91%            1.91%
+Frozen: clock tree, pins,      0 changes each   0 changes each
+outline, placement
+cells_added + cells_moved      2 + 0            60 + 0 (at most 300)
+Cells removed                  0                22
+Routing, DRC, LVS              pass             pass
+Equivalence with its RTL       pass             pass
+Pins over the slew limit       0                43 at SS, 35 at TT
+                                                and FF (worst 0.405 ns)
+============================== ================ ================
+
+The sign-off counts a renamed register as one cell removed and one added:
+ECO A+B's 60 added and 22 removed are the compare stage's 44 added cells
+(38 of the patch, 6 of its repair) and 6 removed cells, each with the 16
+renamed registers. ECO A+B's own checks (``make eco_ab-checks``) passed:
+"scan_shift: PASS 40 chains, 12931 flops, 427 shift cycles" and
+"check_flops: PASS 2 new flops" (``u_rp_if/store_bypass`` on
+``clknet_leaf_186_core_clk_regs``, chain 14 of 327 flops;
+``u_cracker/crk_overflow_store`` on ``clknet_leaf_102_core_clk_regs``,
+chain 28 of 327 flops).
+
+5. The Slew Miss of ECO A+B
+===========================
+
+Every pin over the limit is a load of one net, ``net12991``, the scan
+enable of 52 flops in ``u_line_builder`` and ``u_valid_array``, driven by
+the BUFx5 ``place12992``. The compare stage joins each new flop to the
+scan enable of the chain flop next to it, so ``u_rp_if/store_bypass``
+became its 53rd load. The edit takes the wiring off every touched net, and
+the held-net route laid the whole net again. The repair stage had found
+it within the limit on wires estimated from placement, and the release
+after each checker pass read "43 pins over their slew limit" on extracted
+wires (checks 1.2 to 1.5), which no stage of the revision then acted on.
+
+The fix (commit 42d87b6) adds a stage to each ECO revision after the
+checker repair: extraction, then ``flow/eco/repair_routed.tcl``, which
+takes the pins over their slew or capacitance limit from the timer's own
+report, frees only their nets and cells with the holds of the repair
+stage, buffers them with ``repair_design``, gives any resized cell of the
+database its master back, and hands the new cells' nets to the timing
+ECO's held-net route and release, after which the checker repair runs
+once more. On a copy of ECO A+B's final routed database, beside the clean
+checkout's detailed route, the new script read:
+
+.. code-block:: text
+
+   eco repair routed: 43 pins over their slew limit, 0 over their capacitance limit
+   eco repair routed: 1 nets over a limit: net12991
+   eco repair routed: 53 cells free
+   eco repair routed: 1 cells added, 0 cells given their masters back, 2 nets to route
+
+The route, release and second checker repair of that stage have not run
+on this block yet: the held-net router needs about 20 GB, and the clean
+checkout's detailed route held 38 GB of the machine's 47 for the rest of
+the session. Whether one buffer brings every load under 0.32 ns on routed
+wires is therefore not known; the stage's own timing after the release
+prints the count again.
