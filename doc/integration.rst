@@ -300,9 +300,14 @@ Revision   Target               Folder                 Database
 
 The cells that each ECO adds and moves are listed by its compare stage
 (``eco_2_compare.rpt``), and the sign-off of the revision judges their sum
-against 300. On trial databases of the base at global route, ECO A gave two
-cells and ECO A+B 44 cells with 2 flops and 16 renamed registers. On run
-14's routed and finished base, ECO A added 2 cells and moved none, and ECO
-A+B's compare gave 38 cells with 2 flops and 6 cells removed; that base
-still lacked its router patches, so these revisions are trials, and the
-counts of the release will be given with it.
+against 300. The sign-off counts a renamed register as one cell removed
+and one added. On run 17's routed base (``runs/18_eco.rst``), ECO A added
+2 cells (an INVx1 and an OR2x2 in ``u_stream_ctrl``) and moved none, and
+its sign-off passed. ECO A+B added 38 cells with 2 flops
+(``u_rp_if/store_bypass`` and ``u_cracker/crk_overflow_store``), its repair
+6 buffers, and it removed 6 cells and renamed 16 registers: 60 added and 0
+moved by the sign-off's count. Its sign-off failed only on 43 pins of one
+scan-enable net over the slew limit, for which the ECO flow now has a
+repair on extracted wires that has not yet been through a routed run.
+These revisions are trials on a base made stage by stage; the counts of
+the release will be given with it.

@@ -37,6 +37,8 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 16   run 15 rebuilt, one-leg route  detail rt.  --        --         --       0         0     71,002 cells, 49%
 16   timing rounds, repair cycle 1  detail rt.  +6.1      0.0        +3.5     0         832   --
 17   repair with two checks         detail rt.  +9.9      0.0        +5.2     0         0     --
+18   ECO A on run 17, sign-off      final       +9.8      0.0        +5.2     0         0     71,228 cells
+18   ECO A+B on run 17, sign-off    final       +3.6      0.0        +3.9     0         0     71,266 cells
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -98,3 +100,9 @@ the timing check on extracted wires after the third repair cycle; its DRC
 column is the count of markers that both checks reported at the last
 check (the 17 um check alone read 83, the 13 um check 278, on lines of
 their own grids).
+
+Run 18 (``runs/18_eco.rst``) makes ECO A and then ECO A+B on run 17's
+final database and signs each off. Its rows are the sign-off command's,
+setup at SS and hold at FF, DRC column the routing check's violations.
+ECO A passed; ECO A+B failed on 43 scan-enable pins over the slew limit,
+which the ECO flow's new repair on extracted wires is meant to mend.

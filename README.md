@@ -23,8 +23,9 @@ and below the second row. Routing pictures are kept in the run records.
 
 The table gives each target of the specification against the latest measured
 figure and the run that measured it. The base revision passed sign-off on
-run 17's databases; no release is signed off yet, and the ECO revisions
-have not yet been signed off on this base.
+run 17's databases; no release is signed off yet. On that base ECO A
+passed its sign-off and ECO A+B failed on slew only (run 18, below under
+open items).
 
 Run 16 rebuilt the block from an empty build folder at commit 5a2d4aa and
 routed it to 0 violations in one leg (`runs/16_rebuild.rst`). Run 17 took
@@ -279,7 +280,10 @@ The following are known and not yet closed:
   build folder on a faster machine: 30 minutes to global route, and the
   router ran to 0 violations in one leg of 3 hours 4 minutes with run 14's
   count at every pass (`runs/16_rebuild.rst`). `make signoff` from a clean
-  checkout, with both ECO revisions, has not yet run to its end.
+  checkout, with both ECO revisions, has not yet run to its end. One was
+  started on this machine at commit 4401aa4 with `FLOW_THREADS=12
+  ECO_THREADS=8 SIGNOFF_ARGS=--record`; its global route was byte for
+  byte the same database as run 16's.
 - The ECO revisions' benches read the frozen revision's case tables until
   commit 2382f15, because the sign-off runs every bench from the project's
   root: ECO A's new group rule and ECO B's bypass bit were never exercised
@@ -323,15 +327,22 @@ The following are known and not yet closed:
   under each small clock gate in place of its three BUFx24 buffers removed
   1,518 of them but needed 648 more delay buffers and lost 13 ps of setup at
   global route, so it was not kept (`runs/14_route_legs.rst`).
-- The ECO flow (`flow/eco.mk`) ran on run 14's final database before the
-  patch fix: ECO A added 2 cells and moved none, and routed its 4 new nets
-  to 0 violations with the held-net router. ECO A+B's compare gave 38 cells
-  with 2 flops and 6 removed; its route of 106 nets went from 507 to 72,
-  38, 17 and then 12 violations for four passes, and was killed by the
-  kernel for memory (25 GB) in its tenth pass beside the base's rerun. Both
-  inherit the base's missing patches, neither has been through
-  sign-off (a first ECO A sign-off, run from the wrong folder, could not find
-  its patched bench and was stopped), and their views have not been written.
+- Run 18 made both ECOs on run 17's routed base (`runs/18_eco.rst`). ECO
+  A (2 cells added, 0 moved) passed its sign-off: `SIGNOFF PASS
+  uop_cache_eco_a: 29 passed`. ECO A+B (60 added and 0 moved by the
+  sign-off's count, 16 of them renamed registers) passed every check but
+  electrical: 43 pins of the scan-enable net `net12991`, which the patch
+  had touched and the held-net route had laid again, were over the 0.32 ns
+  slew limit at SS (worst 0.405 ns), and no stage of the revision acted on
+  the release's own count of them. The ECO flow now repairs slew and
+  capacitance on extracted wires after the checker repair
+  (`flow/eco/repair_routed.tcl`, commit 42d87b6); on a copy of ECO A+B's
+  routed database it buffered that net with one cell, but its route,
+  release and second checker repair have not run on this block, so ECO
+  A+B is not signed off. A marker of the checker repair can also move
+  from one pass to the next with one of its nets (ECO A, checks 1.2 to
+  1.4), so that the repair never widens it; there it ended after five
+  passes.
 
 - The set-pipeline model keeps a miss at the head of the outcome queue until its
   install ends. The RTL takes it off when the cracker starts the block; that
