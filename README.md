@@ -281,7 +281,7 @@ The following are known and not yet closed:
   router ran to 0 violations in one leg of 3 hours 4 minutes with run 14's
   count at every pass (`runs/16_rebuild.rst`). `make signoff` from a clean
   checkout, with both ECO revisions, has not yet run to its end. One was
-  started on this machine at commit 4401aa4 with `FLOW_THREADS=12
+  started on this machine at commit c08600b with `FLOW_THREADS=12
   ECO_THREADS=8 SIGNOFF_ARGS=--record`; its global route was byte for
   byte the same database as run 16's.
 - The ECO revisions' benches read the frozen revision's case tables until
