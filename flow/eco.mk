@@ -80,11 +80,11 @@ $$($(1)_STAMPS)/synth.sha: FORCE $(3)
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/start.sha,$(4)/6_final.odb $(4)/6_final.sdc flow/eco/start_netlist.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/compare.sha,flow/eco/compare.py))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/edit.sha,flow/eco/edit.tcl flow/legalize_wrap.tcl))
-$$(eval $$(call eco_stamp,$$($(1)_STAMPS)/repair.sha,flow/eco/repair.tcl))
+$$(eval $$(call eco_stamp,$$($(1)_STAMPS)/repair.sha,flow/eco/repair.tcl flow/eco/repair_common.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/route.sha,flow/eco/route.tcl flow/eco/reroute.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/release.sha,flow/eco/release.tcl flow/eco/reroute.tcl \
   flow/drc_check.tcl flow/drc_report.tcl flow/drc_route.tcl flow/eco_timing_release.tcl flow/eco_timing_common.tcl \
-  flow/eco_timing_extract.tcl flow/eco/repair_routed.tcl flow/eco_timing_route.tcl))
+  flow/eco_timing_extract.tcl flow/eco/repair_routed.tcl flow/eco/repair_common.tcl flow/eco_timing_route.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/final.sha,flow/final_prepare.tcl))
 
 # Design file of the patched tree for sign-off

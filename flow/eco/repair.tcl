@@ -152,38 +152,10 @@ foreach kind {-setup -hold} {
   }
 }
 
-# Cells of the start keep their masters
-set restored 0
-dict for {name master} $start_masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getMaster] ne $master} {
-    puts "eco repair: $name back from [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
-    incr restored
-  }
-}
-
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-
-# Legalize the new cells only
-source $::env(UOP_ROOT)/flow/legalize_wrap.tcl
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Cells of the start keep their masters, and only the new cells are
+# legalized
+source $::env(UOP_ROOT)/flow/eco/repair_common.tcl
+set restored [eco_repair_finish $block $start_masters "eco repair"]
 
 set buffers 0
 foreach inst [$block getInsts] {

@@ -96,35 +96,10 @@ puts "$tag: [dict size $free_cells] cells free"
 global_route -start_incremental
 repair_design -verbose
 
-set restored 0
-dict for {name master} $start_masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getMaster] ne $master} {
-    $inst swapMaster $master
-    incr restored
-  }
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-
-# Legalize the new cells only
-source $::env(UOP_ROOT)/flow/legalize_wrap.tcl
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Cells of the database keep their masters, and only the new cells are
+# legalized
+source $::env(UOP_ROOT)/flow/eco/repair_common.tcl
+set restored [eco_repair_finish $block $start_masters $tag]
 
 # The nets of new or changed cells lose their wires
 set added 0
