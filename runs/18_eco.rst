@@ -188,3 +188,18 @@ checkout's detailed route held 38 GB of the machine's 47 for the rest of
 the session. Whether one buffer brings every load under 0.32 ns on routed
 wires is therefore not known; the stage's own timing after the release
 prints the count again.
+
+6. Views
+========
+
+``make views`` with ``VIEWS_RESULTS`` set to each revision's results and
+``VIEWS_DIR`` under the build cache (19:10 to 19:25, one thread each,
+beside the clean checkout's detailed route) wrote the GDS, LEF abstract,
+netlist, SPEF, Liberty at the slow and fast corners each in a session of
+its own, and the SDC of both modes, and ended for both revisions with
+"layout views pass" (1,806 of 1,806 ports in the LEF, 303.966 x 194.130
+um, as the base's) and "netlist and timing views pass" (each Liberty
+model times 1,588 of 1,804 ports). The median clock-to-output read 693.1
+ps slow and 423.0 ps fast for ECO A, and 693.4 and 423.4 ps for ECO A+B
+(base: 693.0 and 423.0). ECO A+B's views are those of a revision that is
+not signed off.
