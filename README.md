@@ -137,11 +137,15 @@ a `make route` stopped between rounds resumes after the last saved one.
 The router does not judge every rule between a
 held net and its own new wires, so `make route` and each ECO revision then
 run the router's checker (`drt::check_drc`) on the released wires and route
-the nets of its markers again, in up to three passes (`FLOW_DRC_PASSES`,
+the nets of its markers again, in up to five passes (`FLOW_DRC_PASSES`,
 `flow/drc_check.tcl`, `flow/drc_route.tcl`, then `flow/eco_timing_release.tcl`); a last
 check report, `5_8_drc_check_final.rpt`, is the stage's record. In the
 base, a timing check on extracted wires follows each repair, and a miss
-gets another timing round and repair (`FLOW_DRC_CYCLES`). The repair
+gets another timing round and repair (`FLOW_DRC_CYCLES`). In each ECO
+revision the repair is followed by a slew and capacitance repair on
+extracted wires (`flow/eco/repair_routed.tcl`), which buffers only the nets
+with a pin over its limit, every other cell and net held; its cells are
+routed, released and repaired after the checker once more. The repair
 works on `5_route.odb` in place, so the stage is marked done by
 `5_route.ok`, written last: a `make route` stopped inside the repair runs
 it again, and resumes after the last cycle saved under `drc_cycles/`
