@@ -59,11 +59,22 @@ Check  Markers What
 From 1.2 to 1.4 the one marker moved: each routing of its two nets cleared
 it and made a corner spacing between one of them and a held wire next to
 it, 2.8 um and then 5.7 um from the marker before, so the repair took it
-as new each time and never widened it. It ended at check 1.5. A repair that counts a marker as found
-again when one of its nets was routed again for the previous check's
-marker was written and tried on the checker's sample reports, but not put
-into the flow, because the route converged without it and it would change
-the base's repair, which converged on run 17 with the present rule.
+as new each time and never widened it. It ended at check 1.5.
+
+A repair that counts a marker as found again when one of its nets was
+routed again for the previous check's marker was written and tried on the
+checker's sample reports, but not put into the flow. Run 17's base repair
+shows why: a reading of its checker reports (a one-off script over
+``5_8_drc_check_*.rpt``) finds that nearly every marker after the first
+check of a cycle lay at a new place and shared a net with a marker of the
+check before: 43 of the 45 markers of check 1.2, 35 of 39 at 1.3, 18 of
+18 at 1.4, 4 of 4 at 1.5, 2 of 2 at the cycle's last check, and the one
+marker of each of checks 2.2 to 2.5. The rule would thus have widened
+almost every marker of that repair to its neighbours' nets by the third
+check, the step that made more markers than it cleared in run 17's first
+attempt (``runs/17_checker.rst``, section 2). With the present rule each
+marker's own nets are routed again at each check, and that repair
+converged.
 
 ``make eco_a-checks`` on the final database: "scan_shift: PASS 40 chains,
 12929 flops, 426 shift cycles" and "check_flops: PASS 0 new flops".
