@@ -7,7 +7,8 @@ Run 18: ECO A and ECO A+B on Run 17's Routed Base
 
 Run 18 makes the two functional ECOs of the specification on run 17's
 final database (``runs/17_checker.rst``), in run 17's checkout at commit
-27575cd, whose ECO scripts and patches are those of the main line. The
+27575cd, whose ECO scripts and patches were those of the main line until
+commit 42d87b6 (section 5). The
 commands were ``make eco_a ECO_THREADS=8`` (16:20 to 17:01) and then
 ``make eco_ab ECO_THREADS=8`` (17:01 to 18:12), nothing else routing
 beside them. Each revision's stages are those of ``flow/eco.mk``: synthesis
