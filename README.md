@@ -287,7 +287,12 @@ The following are known and not yet closed:
   checkout, with both ECO revisions, has not yet run to its end. One was
   started on this machine at commit c08600b with `FLOW_THREADS=12
   ECO_THREADS=8 SIGNOFF_ARGS=--record`; its global route was byte for
-  byte the same database as run 16's.
+  byte the same database as run 16's, and its router read run 16's counts
+  after each of passes 0 to 4 (29,403, 5,056, 3,745, 232, 40). It was
+  still routing when this session landed, and a stop ends it; the next
+  `make signoff` in a new checkout on the same build folder resumes from
+  the router's newest saved pass, whose markers go to the checker repair,
+  so its route will not be run 16's uninterrupted one.
 - The ECO revisions' benches read the frozen revision's case tables until
   commit 2382f15, because the sign-off runs every bench from the project's
   root: ECO A's new group rule and ECO B's bypass bit were never exercised
