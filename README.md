@@ -288,7 +288,7 @@ The following are known and not yet closed:
   started on this machine at commit c08600b with `FLOW_THREADS=12
   ECO_THREADS=8 SIGNOFF_ARGS=--record`; its global route was byte for
   byte the same database as run 16's, and its router read run 16's counts
-  after each of passes 0 to 4 (29,403, 5,056, 3,745, 232, 40). It was
+  after each of passes 0 to 5 (29,403, 5,056, 3,745, 232, 40, 19). It was
   still routing when this session landed, and a stop ends it; the next
   `make signoff` in a new checkout on the same build folder resumes from
   the router's newest saved pass, whose markers go to the checker repair,
