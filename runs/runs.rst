@@ -39,6 +39,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 17   repair with two checks         detail rt.  +9.9      0.0        +5.2     0         0     --
 18   ECO A on run 17, sign-off      final       +9.8      0.0        +5.2     0         0     71,228 cells
 18   ECO A+B on run 17, sign-off    final       +3.6      0.0        +3.9     0         0     71,266 cells
+19   make signoff, clean clone      detail rt.  +7.2      0.0        +5.0     0         0     --
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -106,3 +107,10 @@ final database and signs each off. Its rows are the sign-off command's,
 setup at SS and hold at FF, DRC column the routing check's violations.
 ECO A passed; ECO A+B failed on 43 scan-enable pins over the slew limit,
 which the ECO flow's new repair on extracted wires is meant to mend.
+
+Run 19 (``runs/19_release.rst``) is ``make signoff`` from a fresh clone
+at commit 99c63c7 with an empty build folder, on a replaced machine whose
+cache came back empty. Its row is the last timing round's extraction on
+the finished route; its DRC column is the router's count after its last
+pass. At the landing its repair after the router checker was in its
+second cycle, with the same counts as run 17's up to there.

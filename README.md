@@ -279,20 +279,29 @@ The following are known and not yet closed:
   route, so most of run 15's count was not the snapshot's
   (`runs/15_rebuild.rst`, sections 8 and 9; `runs/16_rebuild.rst`,
   section 4).
-- The build machine was replaced twice, and run 14's and run 15's
-  databases were lost with it. Run 16 rebuilt the block from an empty
-  build folder on a faster machine: 30 minutes to global route, and the
-  router ran to 0 violations in one leg of 3 hours 4 minutes with run 14's
-  count at every pass (`runs/16_rebuild.rst`). `make signoff` from a clean
-  checkout, with both ECO revisions, has not yet run to its end. One was
-  started on this machine at commit c08600b with `FLOW_THREADS=12
-  ECO_THREADS=8 SIGNOFF_ARGS=--record`; its global route was byte for
-  byte the same database as run 16's, and its router read run 16's counts
-  after each of passes 0 to 5 (29,403, 5,056, 3,745, 232, 40, 19). It was
-  still routing when this session landed, and a stop ends it; the next
-  `make signoff` in a new checkout on the same build folder resumes from
-  the router's newest saved pass, whose markers go to the checker repair,
-  so its route will not be run 16's uninterrupted one.
+- The build machine was replaced three times, and the databases were lost
+  each time: runs 14 and 15's, then runs 16 to 18's together with a clean
+  `make signoff` at commit c08600b that had reached the router's pass 5.
+  Run 16 rebuilt the block from an empty build folder: 30 minutes to
+  global route, and the router ran to 0 violations in one leg of 3 hours
+  4 minutes (`runs/16_rebuild.rst`). Run 19 is `make signoff FLOW_THREADS=12
+  ECO_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone at commit
+  99c63c7 with an empty build folder, started at 22:12
+  (`runs/19_release.rst`). Its global route gave run 16's 1,032,732 um
+  and 388 hold buffers, its router ran to 0 violations in one leg of 2
+  hours 57 minutes (run 16's counts for the first eight passes, then 0 at
+  pass 13 where run 16 reached it at pass 16), its timing rounds repeated
+  run 16's (+7.2 ps setup, +5.0 ps hold at the end), and the first checks
+  of its checker repair read run 17's counts through the first cycle and
+  its timing check (+9.4 ps setup, +4.5 ps hold). At the landing it was in
+  the repair's second cycle, with ECO A, ECO A+B and the sign-offs to come.
+  The whole run needs about 8 hours of machine time, more than one
+  session, so `make signoff` from a clean checkout with both ECO
+  revisions has not yet run to its end, and no release is signed off. A
+  stop ends it; the next `make signoff` in a new checkout on the same
+  build folder goes on from its saved stages (the checker repair from its
+  last saved cycle, a resume tried so far on a stub of the flow's steps,
+  not on the block).
 - The ECO revisions' benches read the frozen revision's case tables until
   commit 2382f15, because the sign-off runs every bench from the project's
   root: ECO A's new group rule and ECO B's bypass bit were never exercised
