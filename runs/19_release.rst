@@ -110,7 +110,7 @@ changed 3 cells and routed 6 nets again, as in run 17.
 6. State at the Landing
 =======================
 
-At 03:45 the repair was in its second cycle (check 2.2), which run 17
+At 03:43 the repair was in its second cycle (check 2.2), which run 17
 ended at check 3.2 with 0 markers that both checks report. Fill, finish
 and GDS, ECO A, ECO A+B (with the repair on extracted wires of commit
 42d87b6 running on the block for the first time), the own checks and
