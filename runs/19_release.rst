@@ -101,6 +101,10 @@ Check  17 um  13 um  Both   Nets
 1.5    87     282    4      7
 1.fin  85     280    2      (3)
 2.1    89     284    6      5
+2.2    84     279    1      2
+2.3    84     279    1      2
+2.4    84     279    1      2
+2.5    84     279    1      2
 ====== ====== ====== ====== ============
 
 The timing check on extracted wires after the first cycle read +9.4 ps
@@ -110,7 +114,8 @@ changed 3 cells and routed 6 nets again, as in run 17.
 6. State at the Landing
 =======================
 
-At 03:43 the repair was in its second cycle (check 2.2), which run 17
+At 03:43 the repair was in its second cycle (check 2.2); by 04:04 the
+cycle had ended its fifth pass with one marker, as run 17's did, which
 ended at check 3.2 with 0 markers that both checks report. Fill, finish
 and GDS, ECO A, ECO A+B (with the repair on extracted wires of commit
 42d87b6 running on the block for the first time), the own checks and
