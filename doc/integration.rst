@@ -301,13 +301,13 @@ Revision   Target               Folder                 Database
 The cells that each ECO adds and moves are listed by its compare stage
 (``eco_2_compare.rpt``), and the sign-off of the revision judges their sum
 against 300. The sign-off counts a renamed register as one cell removed
-and one added. On run 17's routed base (``runs/18_eco.rst``), ECO A added
-2 cells (an INVx1 and an OR2x2 in ``u_stream_ctrl``) and moved none, and
-its sign-off passed. ECO A+B added 38 cells with 2 flops
-(``u_rp_if/store_bypass`` and ``u_cracker/crk_overflow_store``), its repair
-6 buffers, and it removed 6 cells and renamed 16 registers: 60 added and 0
-moved by the sign-off's count. Its sign-off failed only on 43 pins of one
-scan-enable net over the slew limit, for which the ECO flow now has a
-repair on extracted wires that has not yet been through a routed run.
-These revisions are trials on a base made stage by stage; the counts of
-the release will be given with it.
+and one added. In release 1.0 (run 19, ``runs/19_release.rst``), ECO A
+added 2 cells (an INVx1 and an OR2x2 in ``u_stream_ctrl``) and moved none,
+and its sign-off passed. ECO A+B added 38 cells with 2 flops
+(``u_rp_if/store_bypass`` and ``u_cracker/crk_overflow_store``), its
+repair 6 buffers and its repair on extracted wires 1 buffer on the
+scan-enable net ``net12991``; it removed 6 cells and renamed 16
+registers: 61 added, 0 moved and 22 removed by the sign-off's count. Its
+sign-off failed on 4 routing and 2 DRC markers at one M4 place, listed in
+``signoff/pending``; its views are those of a revision that is not signed
+off.

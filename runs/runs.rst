@@ -40,6 +40,9 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 18   ECO A on run 17, sign-off      final       +9.8      0.0        +5.2     0         0     71,228 cells
 18   ECO A+B on run 17, sign-off    final       +3.6      0.0        +3.9     0         0     71,266 cells
 19   make signoff, clean clone      detail rt.  +7.2      0.0        +5.0     0         0     --
+19   release 1.0: base, sign-off    final       +9.9      0.0        +5.2     0         0     71,226 cells
+19   release 1.0: ECO A, sign-off   final       +9.8      0.0        +5.2     0         0     71,228 cells
+19   release 1.0: ECO A+B, sign-off final       +5.9      0.0        +3.9     0         4     71,267 cells
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -108,9 +111,12 @@ setup at SS and hold at FF, DRC column the routing check's violations.
 ECO A passed; ECO A+B failed on 43 scan-enable pins over the slew limit,
 which the ECO flow's new repair on extracted wires is meant to mend.
 
-Run 19 (``runs/19_release.rst``) is ``make signoff`` from a fresh clone
-at commit 99c63c7 with an empty build folder, on a replaced machine whose
-cache came back empty. Its row is the last timing round's extraction on
-the finished route; its DRC column is the router's count after its last
-pass. At the landing its repair after the router checker was in its
-second cycle, with the same counts as run 17's up to there.
+Run 19 (``runs/19_release.rst``) is release 1.0: ``make signoff`` from a
+fresh clone at commit 99c63c7 with an empty build folder, on a replaced
+machine whose cache came back empty, resumed after a session stop from
+its saved stages. Its first row is the last timing round's extraction on
+the finished route, with the router's count after its last pass. The
+other three are the sign-off command's on each revision's final
+database, setup at SS and hold at FF, DRC column the routing check's
+violations. The base and ECO A passed; ECO A+B failed on 4 routing and 2
+DRC markers at one M4 place that its checker repair left.

@@ -21,50 +21,68 @@ and below the second row. Routing pictures are kept in the run records.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure and the run that measured it. The base revision passed sign-off on
-run 17's databases; no release is signed off yet. On that base ECO A
-passed its sign-off and ECO A+B failed on slew only (run 18, below under
-open items).
+### Release 1.0
 
-Run 16 rebuilt the block from an empty build folder at commit 5a2d4aa and
-routed it to 0 violations in one leg (`runs/16_rebuild.rst`). Run 17 took
-run 16's database after the timing rounds, copied, through the repair after
-the router checker with two checks of other tile sizes that leave the
-checker's false markers out, to 0 markers that both checks report, then
-fill, finish and GDS (`runs/17_checker.rst`, layout in
-`runs/17_layout.png`). Its sign-off (`signoff run signoff/uop_cache.toml
---record`, figures in `runs/signoff.csv`) passed every check of the design;
-its verdict read FAIL only because the routing, drc and electrical rows of
-`signoff/pending` then matched nothing. With those rows removed (commit
-b34d278), the same command without `--record` on the same database ended
-`SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`. The figures below come from that run unless the
-row says otherwise. The databases were made stage by stage across runs 16
-and 17 and not by `make signoff` from a clean checkout, so this is not yet
-a release.
+Release 1.0 is run 19 (`runs/19_release.rst`): one `make signoff
+FLOW_THREADS=12 ECO_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone at
+commit 99c63c7 with an empty build folder. A session stop ended it after
+the base's checker repair, and the same command in the same checkout,
+pulled to 5c3012c (records only), went on from the saved stages on the
+same build folder. Before its sign-offs, ECO A+B's electrical row was
+dropped from `signoff/pending` (commit c11db4f), because the repair on
+extracted wires had taken its slew misses to 0. The flow's inputs are
+those of commit 99c63c7; the sign-offs ran in that checkout at commit
+c11db4f, and their figures, recorded by the run in `runs/signoff.csv`,
+were committed in f436ba6. The verdicts were:
+
+| Revision | Verdict | Cells added, moved (sign-off's count, limit 300) | Open items |
+|---|---|---|---|
+| base (`uop_cache`) | `SIGNOFF PASS uop_cache: 28 passed` | -- | none |
+| ECO A (`uop_cache_eco_a`) | `SIGNOFF PASS uop_cache_eco_a: 29 passed` | 2 added, 0 moved | none |
+| ECO A+B (`uop_cache_eco_ab`) | `SIGNOFF FAIL uop_cache_eco_ab: 27 passed; failed: routing, drc` | 61 added, 0 moved (22 removed) | 4 router-checker markers and 2 DRC markers (M4.S.2) at one M4 place |
+
+The base and ECO A are signed off. ECO A+B is not: everything else of it
+passed (setup +5.9 ps SS, hold +3.9 ps FF, 0 pins over the slew limit,
+LVS, equivalence, bench, frozen clock tree and placement), and its two
+failed checks are listed in `signoff/pending` as `uop_cache_eco_ab:routing`
+and `uop_cache_eco_ab:drc` with their count and cause. With those rows the
+same sign-off of the same database reads `SIGNOFF OPEN` (section 8 of
+the run record). The cause: each pass of the checker repair routes a
+marker's nets again with every other net held, the new wire meets a held
+one elsewhere, and the repair widens to the neighbours' nets only for a
+marker found again at the same place, which a moving marker never is
+(run record, section 9). The views of all three revisions were written
+and read back by `make views`, `make views-eco_a` and `make views-eco_ab`
+from run 19's databases (08:58 to 09:05). The layout of the base is in
+`runs/19_layout.png`.
+
+### Targets
+
+The table gives each target of the specification against the base's
+figure in release 1.0 (run 19). Every figure of run 19's base sign-off
+that `runs/signoff.csv` records equals run 17's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 17 |
-| Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 17 |
-| Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 17 |
-| Core clock 1.176 ns, setup at SS | WNS at least 0 | +9.9 ps; +188.2 ps at TT, +261.4 ps at FF | sign-off, run 17 |
-| Hold at every corner | at least 0 | +10.6 ps SS, +11.2 ps TT, +5.2 ps FF | sign-off, run 17 |
-| Port registers from the mean arrival | 5% of the period (58.8 ps) | 31.7 ps at SS, 26.6 ps at TT, 30.0 ps at FF | sign-off, run 17 |
-| Clock slew | at most 60 ps | 48.2 ps at TT | sign-off, run 17 |
-| Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,226 placed | sign-off, run 17 |
-| Utilization, macros counted | 45% at placement | 45.1% placed (run 12), 49.2% final | run 12, `make own-checks` on run 17 |
-| Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | sign-off, run 17 |
-| SLVT share | at most 28% of cells | 14.2% of cells (9.6% of cell area) | `make own-checks`, run 17 |
-| Scan chains | 40, at most 400 flops | 40 chains shift 12,929 flops | `make own-checks`, run 17 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 17 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | sign-off, run 17 |
-| RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 17 |
-| Static IR drop | within 3% a rail | 1.91% (VSS), 1.77% (VDD) | sign-off, run 17 |
-| Power | reported | 74.7 mW at TT, 13.4 mW of it clock (macro power from typical-only views: an estimate) | sign-off, run 17 |
-| Pin slew and capacitance | at most 0.32 ns and the Liberty limit | 0 pins over at every corner and mode; worst slew 0.318 ns at FF | sign-off, run 17 |
-| Routing, DRC, LVS | clean | router checker: 0 markers that both checks report; sign-off: 0 routing violations, 0 shorts, 0 opens; DRC deck on 124 of 620 windows passed (41,772 markers in 16 rules that stock blocks break too, not judged by the command); LVS 0 shorts, 0 opens, no wire missing | repair log and sign-off, run 17 |
+| Sustained hit delivery | 8.0 micro-ops a cycle | 8.0 | sign-off bench, run 19 |
+| Hit latency, fetch to rename | at most 6 cycles | 6 | sign-off bench, run 19 |
+| Miss throughput, single-micro-op code | CRACK_WIDTH (2) instructions a cycle | 2.0 | sign-off bench, run 19 |
+| Core clock 1.176 ns, setup at SS | WNS at least 0 | +9.9 ps; +188.2 ps at TT, +261.4 ps at FF | sign-off, run 19 |
+| Hold at every corner | at least 0 | +10.6 ps SS, +11.2 ps TT, +5.2 ps FF | sign-off, run 19 |
+| Port registers from the mean arrival | 5% of the period (58.8 ps) | 31.7 ps at SS, 26.6 ps at TT, 30.0 ps at FF | sign-off, run 19 |
+| Clock slew | at most 60 ps | 48.2 ps at TT | sign-off, run 19 |
+| Cell count | planned 47,000, bar 94,000 | 56,082 at synthesis, 71,226 placed | sign-off, run 19 |
+| Utilization, macros counted | 45% at placement | 45.1% placed (run 12), 49.2% final | run 12, `make own-checks` on run 19 |
+| Die area | 58,900 to 65,000 um2 | 59,009 um2 (304.0 x 194.1 um) | sign-off, run 19 |
+| SLVT share | at most 28% of cells | 14.2% of cells (9.6% of cell area) | `make own-checks`, run 19 |
+| Scan chains | 40, at most 400 flops | 40 chains shift 12,929 flops | `make own-checks`, run 19 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off, run 19 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | sign-off, run 19 |
+| RTL comparison, equivalence, structure, crossings, gate-level bench | clean | pass | sign-off, run 19 |
+| Static IR drop | within 3% a rail | 1.91% (VSS), 1.77% (VDD) | sign-off, run 19 |
+| Power | reported | 74.7 mW at TT, 13.4 mW of it clock (macro power from typical-only views: an estimate) | sign-off, run 19 |
+| Pin slew and capacitance | at most 0.32 ns and the Liberty limit | 0 pins over at every corner and mode; worst slew 0.318 ns at FF | sign-off, run 19 |
+| Routing, DRC, LVS | clean | router checker: 0 markers that both checks report; sign-off: 0 routing violations, 0 shorts, 0 opens; DRC deck on 124 of 620 windows passed (41,772 markers in 16 rules that stock blocks break too, not judged by the command); LVS 0 shorts, 0 opens, no wire missing | repair log and sign-off, run 19 |
 
 Timing and power figures rest on the typical-only fakeram views with a 10%
 derate and are estimates. Runs are listed in `runs/runs.rst`.
@@ -191,6 +209,11 @@ missing database stops it with a message. The views are listed below.
 
 Model timing rests on the typical-only fakeram views and is an estimate.
 
+In release 1.0, `make views`, `make views-eco_a` and `make views-eco_ab`
+wrote and read back every view of run 19's three final databases
+(`runs/19_release.rst`, section 10); ECO A+B's views are those of a
+revision that is not signed off.
+
 `make views FLOW_WORK=build/flow10` wrote every view of run 10's final
 database and read each back. The SPEF annotates every driver that has loads;
 804 drivers without loads (213 unread inputs and 591 dummy clock loads of the
@@ -279,29 +302,25 @@ The following are known and not yet closed:
   route, so most of run 15's count was not the snapshot's
   (`runs/15_rebuild.rst`, sections 8 and 9; `runs/16_rebuild.rst`,
   section 4).
+- ECO A+B of release 1.0 is not signed off: its checker repair left 4
+  markers that both checks report (3 end-of-line keep-out, 1 end-of-line
+  spacing) and the DRC deck 2 M4.S.2 markers, all at one M4 place (135.05,
+  13.60 um) between `u_rp_if/eco_ab_net32` and `u_valid_array/net8790`.
+  Through the second repair cycle the markers moved to other nets and
+  places of the valid array after each pass (2, 4, 1, 4, 2, then 4), since
+  each pass routes a marker's nets against held neighbours, and the
+  repair widens to the neighbours' nets only for a marker found again at
+  the same place and type. The repair's key for "found again" is the
+  place, not the area, so a moving marker is never widened
+  (`runs/19_release.rst`, section 9).
 - The build machine was replaced three times, and the databases were lost
-  each time: runs 14 and 15's, then runs 16 to 18's together with a clean
-  `make signoff` at commit c08600b that had reached the router's pass 5.
-  Run 16 rebuilt the block from an empty build folder: 30 minutes to
-  global route, and the router ran to 0 violations in one leg of 3 hours
-  4 minutes (`runs/16_rebuild.rst`). Run 19 is `make signoff FLOW_THREADS=12
-  ECO_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone at commit
-  99c63c7 with an empty build folder, started at 22:12
-  (`runs/19_release.rst`). Its global route gave run 16's 1,032,732 um
-  and 388 hold buffers, its router ran to 0 violations in one leg of 2
-  hours 57 minutes (run 16's counts for the first eight passes, then 0 at
-  pass 13 where run 16 reached it at pass 16), its timing rounds repeated
-  run 16's (+7.2 ps setup, +5.0 ps hold at the end), and the first checks
-  of its checker repair read run 17's counts through the first cycle and
-  its timing check (+9.4 ps setup, +4.5 ps hold). At the landing it was in
-  the repair's second cycle, with ECO A, ECO A+B and the sign-offs to come.
-  The whole run needs about 8 hours of machine time, more than one
-  session, so `make signoff` from a clean checkout with both ECO
-  revisions has not yet run to its end, and no release is signed off. A
-  stop ends it; the next `make signoff` in a new checkout on the same
-  build folder goes on from its saved stages (the checker repair from its
-  last saved cycle, a resume tried so far on a stub of the flow's steps,
-  not on the block).
+  each time. Release 1.0 (run 19) needed about 11 hours of machine time
+  across two sessions: the route to the end of the base's checker repair
+  and the start of the final report took 6 hours 17 minutes, and the rest
+  (finish, ECO A, ECO A+B, the own checks and the sign-offs) 4 hours 12
+  minutes after the resume. Its resume from saved
+  stages after a stop worked on the block: the content stamps held every
+  stage through the base's repair.
 - The ECO revisions' benches read the frozen revision's case tables until
   commit 2382f15, because the sign-off runs every bench from the project's
   root: ECO A's new group rule and ECO B's bypass bit were never exercised
@@ -345,22 +364,14 @@ The following are known and not yet closed:
   under each small clock gate in place of its three BUFx24 buffers removed
   1,518 of them but needed 648 more delay buffers and lost 13 ps of setup at
   global route, so it was not kept (`runs/14_route_legs.rst`).
-- Run 18 made both ECOs on run 17's routed base (`runs/18_eco.rst`). ECO
-  A (2 cells added, 0 moved) passed its sign-off: `SIGNOFF PASS
-  uop_cache_eco_a: 29 passed`. ECO A+B (60 added and 0 moved by the
-  sign-off's count, 16 of them renamed registers) passed every check but
-  electrical: 43 pins of the scan-enable net `net12991`, which the patch
-  had touched and the held-net route had laid again, were over the 0.32 ns
-  slew limit at SS (worst 0.405 ns), and no stage of the revision acted on
-  the release's own count of them. The ECO flow now repairs slew and
-  capacitance on extracted wires after the checker repair
-  (`flow/eco/repair_routed.tcl`, commit 42d87b6); on a copy of ECO A+B's
-  routed database it buffered that net with one cell, but its route,
-  release and second checker repair have not run on this block, so ECO
-  A+B is not signed off. A marker of the checker repair can also move
-  from one pass to the next with one of its nets (ECO A, checks 1.2 to
-  1.4), so that the repair never widens it; there it ended after five
-  passes.
+- Run 18 made both ECOs on run 17's routed base (`runs/18_eco.rst`); its
+  ECO A+B failed on 43 pins of the scan-enable net `net12991` over the
+  slew limit. The ECO flow's repair on extracted wires
+  (`flow/eco/repair_routed.tcl`) buffered that net with one cell in run
+  19, and run 19's ECO A+B passed the electrical check at every corner.
+  A marker of the checker repair can move from one pass to the next with
+  one of its nets (ECO A in run 18, checks 1.2 to 1.4; ECO A+B in run 19),
+  so that the repair never widens it.
 
 - The set-pipeline model keeps a miss at the head of the outcome queue until its
   install ends. The RTL takes it off when the cracker starts the block; that
