@@ -307,3 +307,33 @@ of a revision that is not signed off.
 
 ``make picture`` drew the base's final database into
 ``runs/19_layout.png``.
+
+11. Trial: Widening at ECO A+B's Last Place
+===========================================
+
+To see whether the repair's widening would have cleared the place had it
+started, the flow's own stages were run by ORFS's ``run`` target on a copy
+of ECO A+B's routed database (``5_route.odb`` after check 2.final), in a
+scratch folder outside the release, with the repair's record of seen
+markers set so that the four markers counted as found by two checks
+before:
+
+- ``flow/drc_check.tcl`` (check 9.1) found the same 4 markers as found by
+  three checks and routed them with the nets of every cell within 1.0 um:
+  51 nets.
+- ``flow/drc_route.tcl`` routed them with the rest held to 0 router
+  violations; ``flow/eco_timing_release.tcl`` released the held nets and
+  read 0 pins over their slew limit and 50.3 ps worst register clock slew.
+- The next check (9.2) found 7 markers that both checks report (1 corner
+  spacing on M2, 2 on M4, 3 end-of-line keep-out and 1 end-of-line
+  spacing on M4), 8 nets. The first place was clear, and the new markers
+  lay at other places of the valid array and at (69.03, 11.71) um between
+  two nets of the widened set.
+
+Widening around one place while every other net is held moves the
+markers as single-net passes do, and took more of them this time. The
+cause stays the held-net route: the router does not judge some rules
+between its new wires and held ones. A repair for this needs the nets
+around a marker routed as regular wires with their neighbours judged,
+which the flow's held-net route does not give; none is in the flow yet.
+The trial's database is not part of any revision.

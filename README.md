@@ -312,7 +312,11 @@ The following are known and not yet closed:
   repair widens to the neighbours' nets only for a marker found again at
   the same place and type. The repair's key for "found again" is the
   place, not the area, so a moving marker is never widened
-  (`runs/19_release.rst`, section 9).
+  (`runs/19_release.rst`, section 9). A trial on a copy of the database
+  that forced the widening (51 nets within 1 um of the place routed
+  again) cleared that place and left 7 markers elsewhere (section 11):
+  widening with the rest held does not mend it, and the flow has no
+  repair that routes a marker's neighbourhood with its wires judged.
 - The build machine was replaced three times, and the databases were lost
   each time. Release 1.0 (run 19) needed about 11 hours of machine time
   across two sessions: the route to the end of the base's checker repair
