@@ -327,8 +327,8 @@ before:
 - The next check (9.2) found 7 markers that both checks report (1 corner
   spacing on M2, 2 on M4, 3 end-of-line keep-out and 1 end-of-line
   spacing on M4), 8 nets. The first place was clear, and the new markers
-  lay at other places of the valid array and at (69.03, 11.71) um between
-  two nets of the widened set.
+  lay at other places of the valid array and at (69.03, 11.71) um, some
+  66 um west of it.
 
 Widening around one place while every other net is held moves the
 markers as single-net passes do, and took more of them this time. The
