@@ -16,14 +16,16 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Case analysis
 # ----------------------------------------------------------------------------
 
-# scan_en is static in this mode and is timed in the shift mode. Sign-off
-# holds it low. The flow leaves it free, so that hold repair also covers the
-# shift paths, and cuts its own paths instead of timing its net of some
-# 13,500 scan flop and clock gate pins within a core_clk cycle.
+# scan_en is static in this mode, and its setup is timed in the shift mode
+# against the scan budget. Sign-off holds it low. The flow leaves it free, so
+# that hold repair also covers the shift paths, including its own net of some
+# 13,500 scan flop and clock gate pins: the hold check is the same in both
+# modes. The flow cuts only its setup paths, because a core_clk cycle is not
+# its budget.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -95,8 +97,8 @@ for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_out scan_out\[$chain\]
 }
 
-set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
-set_input_delay  {*}$core -max 588 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0   [get_ports [concat scan_en $core_scan_in]]
+set_input_delay  {*}$core -max 588 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
 set_output_delay {*}$core -max 588 [get_ports $core_scan_out]
 

@@ -13,13 +13,6 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Case analysis
-# ----------------------------------------------------------------------------
-
-# Every flop takes its scan input in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
 
@@ -42,6 +35,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # Scan ports
 # ----------------------------------------------------------------------------
 
+# scan_en is left free, not held by case analysis, so that its net to the SE
+# pins of every scan flop and clock gate is timed against the scan budget;
+# with it free, the functional paths are timed at the shift period too.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set rp   [at_mean_arrival rp_clk]
@@ -87,6 +83,11 @@ set_output_delay {*}$rp -max 4000 [get_ports {rp_ack rp_rdata[*]}]
 # capture paths through the synchronizers and held data remain in the netlist.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks rp_clk]   -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rp_clk]
+
+# scan_en has the core_clk scan budget only. At the SE pins of the rp_clk
+# flops and clock gates the crossing bound counts from the end of that
+# budget, 4000 ps, rather than from the core_clk edge.
+set_max_delay 5176 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks rp_clk]
 
 # No hold relation exists between the two clocks.
 set_false_path -hold -from [get_clocks rp_clk]   -to [get_clocks core_clk]

@@ -215,7 +215,7 @@ module fetch_lookup (
   reg [2:0]          write_ptr;
   reg [2:0]          read_ptr;
   reg [3:0]          reserved;
-  reg [1:0]          crack_blocks;
+  reg [2:0]          crack_blocks;
   integer            slot;
 
   wire miss_pop;
@@ -300,7 +300,7 @@ module fetch_lookup (
   assign oq_flushed  = entry_flushed[read_ptr];
   assign blk_vtype   = entry_vtype[8*read_ptr +: 8];
   assign blk_vl      = entry_vl[9*read_ptr +: 9];
-  assign hit_go      = oq_valid && oq_hit && !redirect && (crack_blocks == 2'd0) && !bld_busy;
+  assign hit_go      = oq_valid && oq_hit && !redirect && (crack_blocks == 3'd0) && !bld_busy;
 
   // Head ways of the hits queued in the builder's set, never taken as
   // victims. Registered, so they trail the queue by one cycle, which
@@ -353,15 +353,18 @@ module fetch_lookup (
 
   // A miss leaves the queue when the cracker takes its block, so misses
   // follow each other without waiting for installs. A hit waits until every
-  // older block is delivered and the builder is idle.
+  // older block is delivered and the builder is idle. crack_blocks counts
+  // the blocks started and not yet handed over; the cracker holds up to four
+  // (two in its block queue, one in its expand stage, one in its line
+  // output).
   assign blk_start = oq_valid && !oq_hit && !stream_busy && cracker_idle && !redirect;
   assign miss_pop  = blk_start;
 
   always @(posedge clk) begin
     if (!rst_n || redirect)
-      crack_blocks <= 2'd0;
+      crack_blocks <= 3'd0;
     else
-      crack_blocks <= crack_blocks + {1'b0, blk_start} - {1'b0, blk_done};
+      crack_blocks <= crack_blocks + {2'd0, blk_start} - {2'd0, blk_done};
   end
 
   // ==========================================================================
@@ -371,6 +374,9 @@ module fetch_lookup (
   always @(posedge clk) begin
     if (rst_n && t_valid) begin
       assert ((way_hit & (way_hit - 8'd1)) == 8'd0) else $error("fetch_lookup: more than one way matches a lookup");
+    end
+    if (rst_n) begin
+      assert (crack_blocks <= 3'd4) else $error("fetch_lookup: more than four blocks in the cracker");
     end
   end
 

@@ -110,8 +110,8 @@ module line_builder (
   reg  [40:0] bld_tag;
   reg  [2:0]  bld_ctx;
   reg         bld_flushed;
-  reg  [1:0]  open_blocks;
-  reg  [1:0]  skip_blocks;
+  reg  [2:0]  open_blocks;
+  reg  [2:0]  skip_blocks;
 
   wire flush_now  = flush_req || recycle;
   wire take_block = (state == IDLE) && blk_start && !redirect;
@@ -126,17 +126,18 @@ module line_builder (
   end
 
   // Lines of blocks started earlier and still in the cracker are skipped.
+  // The cracker holds up to four blocks, so both counts need three bits.
   always @(posedge clk) begin
     if (!rst_n || redirect) begin
-      open_blocks <= 2'd0;
-      skip_blocks <= 2'd0;
+      open_blocks <= 3'd0;
+      skip_blocks <= 3'd0;
       bld_flushed <= 1'b0;
     end else begin
-      open_blocks <= open_blocks + {1'b0, blk_start} - {1'b0, line_end};
+      open_blocks <= open_blocks + {2'd0, blk_start} - {2'd0, line_end};
       if (take_block)
-        skip_blocks <= open_blocks - {1'b0, line_end};
-      else if (line_end && skip_blocks != 2'd0)
-        skip_blocks <= skip_blocks - 2'd1;
+        skip_blocks <= open_blocks - {2'd0, line_end};
+      else if (line_end && skip_blocks != 3'd0)
+        skip_blocks <= skip_blocks - 3'd1;
       if (take_block)
         bld_flushed <= oq_flushed || flush_now;
       else
@@ -148,7 +149,7 @@ module line_builder (
   assign bld_busy = state != IDLE;
 
   // line handshakes of this block
-  wire capture = (state == CAPTURE) && (skip_blocks == 2'd0) && crk_line_valid && crk_line_ready;
+  wire capture = (state == CAPTURE) && (skip_blocks == 3'd0) && crk_line_valid && crk_line_ready;
   wire store   = capture && !line_index[2];
 
   // Ways are chosen only once every lookup in flight has its outcome entry.
@@ -271,6 +272,20 @@ module line_builder (
   wire [7:0] stream_pins  = stream_pin0 | stream_pin1 | stream_pin2 | stream_pin3;
   wire [7:0] pinned_heads = oq_pins | stream_pins;
 
+  // An invalid line is kept from reuse only while it may belong to a chain
+  // that a flush or a recycle cleared while it was held: its recorded head
+  // line is invalid too and held. A line whose recorded head line is valid
+  // belongs to no chain, since every line of a valid chain is valid.
+  reg  [7:0]  row_valid;
+  integer     row_way;
+
+  always @(*) begin
+    for (row_way = 0; row_way < 8; row_way = row_way + 1)
+      row_valid[row_way] = snap_row[7*row_way];
+  end
+
+  wire [7:0] cleared_heads = pinned_heads & ~row_valid;
+
   // Set picture from the snapshot and the pins, with ways numbered from the
   // head bank (ways 0 to 3 of the head bank, then 4 to 7 of the other) so
   // that the choice loop below needs no bank select.
@@ -289,7 +304,7 @@ module line_builder (
     spare_lines = 8'd0;
     for (line = 0; line < 8; line = line + 1) begin
       line_way_abs    = line[2:0] ^ bank_flip;
-      line_free[line] = !snap_row[7*line_way_abs] && !pinned_heads[snap_row[7*line_way_abs+6 -: 3]];
+      line_free[line] = !snap_row[7*line_way_abs] && !cleared_heads[snap_row[7*line_way_abs+6 -: 3]];
     end
     for (head = 0; head < 8; head = head + 1) begin
       for (line = 0; line < 8; line = line + 1) begin
@@ -618,6 +633,8 @@ module line_builder (
       assert (!(lookup_ce && use_tag)) else $error("line_builder: lookup and builder on the tag macros in one cycle");
       assert (!(use_tag && !tag_grant)) else $error("line_builder: tag macros used without grant");
       assert (!((bld_data_ce != 2'd0 || bld_link_ce) && !bld_macro_gnt)) else $error("line_builder: data or link macro used without grant");
+      assert (open_blocks <= 3'd4) else $error("line_builder: more than four blocks open in the cracker");
+      assert (skip_blocks <= open_blocks) else $error("line_builder: more blocks to skip than open");
     end
   end
 

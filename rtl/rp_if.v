@@ -121,7 +121,9 @@ module rp_if (
 
   // Holding registers
   // The address, write data and read data have no reset, so that a reset of
-  // one side never changes a value that the other side may be sampling.
+  // one side never changes a value that the other side may be sampling. Their
+  // gate enables include rp_rst_n, so that an edge in reset loads none of
+  // them.
   wire       hold_clk;
   reg        hold_write;
   reg [11:0] hold_addr;
@@ -129,7 +131,7 @@ module rp_if (
 
   clock_gate u_hold_gate (
     .clk     (rp_clk),
-    .enable  (front_load),
+    .enable  (front_load && rp_rst_n),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );
@@ -140,14 +142,17 @@ module rp_if (
     hold_wdata <= port_wdata;
   end
 
-  // A write acknowledge leaves rp_rdata alone. The core's read-data register
-  // has no reset, so after power-up it can differ from rp_rdata.
+  // rp_rdata loads only at the edge where rp_ack rises for a read: a write
+  // acknowledge leaves it alone, and at an edge where rp_rst_n is low the
+  // reset branch holds rp_ack low, so the enable includes rp_rst_n. The
+  // core's read-data register has no reset, so after power-up it can differ
+  // from rp_rdata.
   wire        rdata_clk;
   reg  [63:0] core_rdata;
 
   clock_gate u_rdata_gate (
     .clk     (rp_clk),
-    .enable  (front_capture && !hold_write),
+    .enable  (front_capture && !hold_write && rp_rst_n),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
   );
