@@ -38,7 +38,7 @@
        assign crk_line_uops[64*g +: 64] = {line_uop[g][46:17], line_vtype, line_vl, line_uop[g][16:0]};
 --- a/rtl/line_builder.v
 +++ b/rtl/line_builder.v
-@@ -541,7 +541,7 @@
+@@ -556,7 +556,7 @@
    // Install
    // ==========================================================================
  
@@ -47,7 +47,7 @@
  
    assign install_valid = (state == INSTALL) && keep_build;
    assign install_set   = bld_set;
-@@ -561,7 +561,7 @@
+@@ -576,7 +576,7 @@
            state_next = CAPTURE;
        CAPTURE:
          if (capture && crk_line_block_end) begin
@@ -66,7 +66,7 @@
    output reg         flush_req,
    input  wire        hit_pulse,
    input  wire        miss_pulse,
-@@ -260,14 +261,20 @@
+@@ -265,14 +266,20 @@
    wire        register_write = access_done && access_write;
    wire        control_write  = register_write && access_addr == ADDR_CONTROL;
  
@@ -89,7 +89,7 @@
      end
    end
  
-@@ -288,7 +295,7 @@
+@@ -293,7 +300,7 @@
  
    always @(*) begin
      case (access_addr)
