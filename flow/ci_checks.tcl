@@ -51,17 +51,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 
-# The mode's constraints are read as sign-off reads them, with scan_en held.
+# The mode's constraints are read as sign-off reads them.
 set ::env(SIGNOFF_MODE) $::env(UOP_CHECK_MODE)
 source [file join [file dirname [info script]] .. constraints $::env(UOP_CHECK_MODE).sdc]
 
-# With scan_en held high, OpenSTA passes no clock edge through a clock gate
-# and reports every gated flop as unclocked. Unclocked and unconstrained
-# endpoints in shift are left to the sign-off early run, which times them.
-set checks {-verbose -no_input_delay -no_output_delay -loops -generated_clocks}
-if {$::env(UOP_CHECK_MODE) ne "shift"} {
-  lappend checks -no_clock -unconstrained_endpoints
-}
+set checks {-verbose -no_input_delay -no_output_delay -loops -generated_clocks -no_clock -unconstrained_endpoints}
 if {![check_setup {*}$checks]} {
   miss "check_setup reports a port without delay, an unclocked register, an unconstrained endpoint or a loop"
 }
