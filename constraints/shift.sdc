@@ -55,11 +55,6 @@ set_input_delay  {*}$core -max 4000 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -min 0    [get_ports $core_scan_out]
 set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
 
-# scan_en reaches the flops and clock gates of both clocks, so it has the
-# budget against each.
-set_input_delay  {*}$rp -min 0    -add_delay [get_ports scan_en]
-set_input_delay  {*}$rp -max 4000 -add_delay [get_ports scan_en]
-
 set_input_delay  {*}$rp -min 0    [get_ports {scan_in[39]}]
 set_input_delay  {*}$rp -max 4000 [get_ports {scan_in[39]}]
 set_output_delay {*}$rp -min 0    [get_ports {scan_out[39]}]
@@ -89,11 +84,11 @@ set_output_delay {*}$rp -max 4000 [get_ports {rp_ack rp_rdata[*]}]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks rp_clk]   -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rp_clk]
 
+# scan_en has its budget against core_clk. At the SE pins of the rp_clk flops
+# and clock gates it must settle within one shift period as well, not within
+# the functional crossing bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks rp_clk]
+
 # No hold relation exists between the two clocks.
 set_false_path -hold -from [get_clocks rp_clk]   -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rp_clk]
-
-# scan_en is timed at each clock's own SE pins against that clock's
-# budget, so its paths to the other clock are no crossing.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks rp_clk]
-set_false_path -from [get_clocks rp_clk]   -through [get_ports scan_en] -to [get_clocks core_clk]
