@@ -26,11 +26,11 @@ made up as below.
 ==================== ===== ========= ==========
 Item                 Count Width, um Total, um
 ==================== ===== ========= ==========
-Refill stage columns 2     15.00     30.00
+Refill stage columns 2     20.00     40.00
 Data macros          8     16.72     133.76
-Crossbar channels    4     22.00     88.00
-Sum before halos                     251.76
-With 2 um halos                      about 268
+Crossbar channels    4     28.00     112.00
+Sum before halos                     285.76
+With 2 um halos                      about 302
 ==================== ===== ========= ==========
 
 The macro area is 16,606 um2 (eight data macros of 16.72 x 84 um, three of
@@ -72,9 +72,9 @@ and hold also at FF. The only paths between the two clocks are the request and
 acknowledge levels, each through a two-flop synchronizer, and the address,
 write data and read data of the register port, which the handshake holds
 stable. The chip must treat the two clocks as asynchronous. The crossing relies
-on ``core_clk`` being faster than ``rp_clk``, so that the core sees every low
-phase of the request level. ``core_clk`` must therefore not be slowed below
-``rp_clk`` while the register port is in use.
+on the core reacting to a change of the request level within 4 ``core_clk``
+cycles, so ``core_clk`` must be faster than twice ``rp_clk`` (4 ``core_clk``
+cycles within 2 ``rp_clk`` cycles) while the register port is in use.
 
 4. Resets
 =========
@@ -138,9 +138,9 @@ register and the skid buffer and one register. The first register of
 The 296-bit refill bus from L2 to the instruction cache passes through the
 block in two register stages of its own, with no reset and no other logic.
 ``refill_out`` repeats ``refill_in`` two ``core_clk`` cycles later, also
-while the core is in reset. Stage one is placed in a 15 um column at the west
+while the core is in reset. Stage one is placed in a 20 um column at the west
 edge and stage two in one at the east edge, both at the height of the data
-row. The wires between the stages run about 253 um on M6 over the data macros.
+row. The wires between the stages run about 282 um on M6 over the data macros.
 Each bit is buffered at its stage-one flop and repeated in the channels, and
 the run is budgeted at 300 ps.
 
@@ -290,13 +290,13 @@ netlist, Liberty, SPEF and GDS of a revision belong together. The LEF
 abstract and the constraints of the two modes describe the same outline, pins
 and ports in all three.
 
-========== ==================== ====================== ==========================
-Revision   Target               Folder                 Database
-========== ==================== ====================== ==========================
-``base``   ``make views``       ``build/views/base``   ``build/flow``
-``eco_a``  ``make views-eco_a`` ``build/views/eco_a``  ``build/eco_a/flow``
-``eco_ab`` ``make views-eco_ab`` ``build/views/eco_ab`` ``build/eco_ab/flow``
-========== ==================== ====================== ==========================
+========== ===================== ======================== ======================
+Revision   Target                Folder                   Database
+========== ===================== ======================== ======================
+``base``   ``make views``        ``build/views/base``     ``build/flow``
+``eco_a``  ``make views-eco_a``  ``build/views/eco_a``    ``build/eco_a/flow``
+``eco_ab`` ``make views-eco_ab`` ``build/views/eco_ab``   ``build/eco_ab/flow``
+========== ===================== ======================== ======================
 
 The cells that each ECO adds and moves are listed by its compare stage
 (``eco_2_compare.rpt``), and the sign-off of the revision judges their sum

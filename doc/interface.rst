@@ -104,11 +104,13 @@ and its install has ended or been dropped.
 ------------------
 
 Each lookup gives one outcome on ``dec_lookup_valid`` and ``dec_lookup_hit``,
-in fetch order and at most one at an edge. The outcome has no ready, and decode
-must take it when it is given. A lookup hits only when its set holds a valid
-head with the address tag and the lookup's context. A lookup also misses while
-the cache is disabled (section 7.2). A block of more than four lines always
-misses, because it is not installed.
+in fetch order and at most one at an edge. The outcome of a fetch taken at edge
+``t`` is given at edge ``t+3``, later only by the cycles in which the line
+builder holds the tag macros. The outcome has no ready, and decode must take it
+when it is given. A lookup hits only when its set holds a valid head with the
+address tag and the lookup's context. A lookup also misses while the cache is
+disabled (section 7.2). A block of more than four lines always misses, because
+it is not installed.
 
 Decode must send the instructions of the blocks whose outcome is a miss, in
 outcome order, and must drop the instructions of the blocks that hit. The
@@ -152,11 +154,12 @@ dec_credit      0     0     0     4     4     4     4     4     4
 =============== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 When decode registers its credits, the loop from a credit to the slot that
-uses it and back is five cycles, and 24 slots keep four instructions a cycle
-flowing. The cracker takes up to ``CRACK_WIDTH`` (2) instructions a cycle,
-emits at most one line a cycle and expands a long form at one micro-op a cycle.
-On back-to-back misses of single-micro-op instructions it takes two
-instructions a cycle.
+uses it and back is five cycles, so the credits never hold decode below four
+slots a cycle. Kept instructions leave the queue at ``CRACK_WIDTH`` (2) a
+cycle, as the cracker takes them, and slots dropped while a marker is owed
+leave at four a cycle. The cracker emits at most one line a cycle and expands
+a long form at one micro-op a cycle. On back-to-back misses of
+single-micro-op instructions it takes two instructions a cycle.
 
 5. Back End
 ===========
@@ -235,8 +238,10 @@ last owed marker are kept, including those in the marker's own beat. The
 block counts up to 31 owed markers, and decode must not owe more.
 
 A pair update and a redirect at one edge apply in that order (section 10,
-case 3). Redirects and pair updates during a core reset are ignored. Decode and
-the back end are reset with the block, so no marker is owed after a reset.
+case 3). Pair updates during a core reset are ignored. With ``e`` and ``r`` as
+in section 9.1, a redirect sampled at edges ``e`` to ``r`` is ignored and owes
+no marker. One sampled at ``r+1`` or later owes one. Decode and the back end
+are reset with the block, so no marker is owed when the reset ends.
 
 6. Rename
 =========
@@ -318,8 +323,10 @@ After ``core_rst_n`` the core serves no request for 16 ``core_clk`` cycles and
 then carries out a request that is still pending. An access whose request fell
 while the core waited for the template store is finished but not acknowledged.
 These rules keep a stale acknowledge from answering a later request. The
-crossing relies on ``core_clk`` being faster than ``rp_clk``, which holds in
-mode ``func``.
+crossing relies on the core reacting to a change of the request level within
+4 ``core_clk`` cycles, so ``core_clk`` must be faster than twice ``rp_clk``
+(4 ``core_clk`` cycles within 2 ``rp_clk`` cycles) while the register port is
+in use.
 
 7.2 Registers
 -------------
@@ -342,7 +349,7 @@ The fields of the control register are below.
 ==== ====== ====== ===== =======================================================
 Bit  Name   Access Reset Function
 ==== ====== ====== ===== =======================================================
-0    enable RW     1     When 0, every lookup misses and nothing is installed.
+0    enable RW     1     While 0, every lookup misses and nothing is installed.
 1    flush  W1     0     A write of 1 flushes the cache. Reads as 0.
 63:2 --     RO     0     Read as 0. Writes are ignored.
 ==== ====== ====== ===== =======================================================
@@ -352,10 +359,13 @@ outcomes included, and a lookup while the cache is disabled counts as a miss.
 The template store's contents are undefined after power-up and are not changed
 by either reset. A template write flushes the cache, and a template read has no
 side effect. A flush or a change of the enable bit made by a register write is
-in force for every fetch taken after ``rp_ack`` rises for that write. Clearing
-the enable bit is not a flush. Lines installed earlier
-stay valid and can hit again once the bit is set, unless a flush or a recycle
-has cleared them.
+in force for every fetch taken after ``rp_ack`` rises for that write. The line
+builder reads the enable bit when it takes a block's last line and again when
+it would set the chain's valid bits. A block looked up while the bit is 0 is
+installed if the bit is 1 at both of those points. Clearing the enable bit is
+not a flush. Lines installed earlier stay valid and hit again once the bit is
+set, unless a flush, a recycle or the evictions of a build that had taken its
+last line before the write have cleared them.
 
 8. Refill Bus
 =============
@@ -477,8 +487,9 @@ No. Requests                  Outcome
                               not reused. After a template write these lines
                               hold micro-ops made with the old templates. A
                               lookup after the flush misses.
-7   Enable cleared during a   The build is dropped. Lines already installed are
-    build                     kept.
+7   Enable cleared during a   The build is dropped. Chains that it has already
+    build                     evicted stay cleared, and all other lines are
+                              kept.
 8   A template write during   The write waits until the long form being
     cracking                  expanded has finished. Each long form uses the
                               templates from before or after the write, never a

@@ -111,8 +111,9 @@ confirm that the model then fails.
 The model relies on one timing fact. The core reacts to a change of the
 front end's request within four ``core_clk`` cycles (4.7 ns), which is inside
 two ``rp_clk`` cycles. An ``rp_clk`` edge that would come later is held back
-until the core has settled. Items 2 and 3 depend on this fact and hold only at
-the specified clock periods.
+until the core has settled. Items 2 and 3 depend on this fact, so they hold
+only while ``core_clk`` is faster than twice ``rp_clk`` (4 ``core_clk`` cycles
+within 2 ``rp_clk`` cycles).
 
 2.4 Left Out
 ------------

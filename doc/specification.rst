@@ -294,12 +294,18 @@ a chain is written.
 6.3 Chain validity
 ------------------
 
-A line belongs to the chain whose head way it records. The valid bits of a
-chain are changed only together, in one cycle, within one row of the valid
-array. A chain therefore never loses a line while another stays valid, and no
-pointer can lead into a reused way. A lookup hits only a valid head (head way
-equal to its own way) whose context equals the lookup's and whose tag equals
-the address tag. At most one head in a set matches an address and context.
+A valid line belongs to the chain whose head way it records. The valid bits of
+a chain are changed only together, in one cycle, within one row of the valid
+array, so a chain never loses a line while another stays valid. An invalid line
+keeps the head way that it last recorded. It is held, and not free for reuse,
+when the line in that head way is invalid too and an entry of the outcome queue
+or the stream holds that way as a head. This keeps the lines of a chain that a
+flush or a recycle cleared while it was held, so no pointer can lead into a
+reused way. Every other invalid line is free.
+
+A lookup hits only a valid head (head way equal to its own way) whose context
+equals the lookup's and whose tag equals the address tag. At most one head in
+a set matches an address and context.
 
 7. Operation
 ============
@@ -381,11 +387,13 @@ markers and drops every instruction while any marker is owed. The slots in the
 decode queue when the redirect is sampled are dropped too. Markers take a
 credit like any slot. The count holds 31, and decode must never owe more.
 
-A pair update and a redirect at one edge apply in that order. Redirects and
-pair updates during core reset are ignored, and decode and the back end are
-reset with the block, so no marker is owed after a reset. The back end
-sends a redirect with every update that changes the pair of fetches already
-made. An update alone applies to later lookups only.
+A pair update and a redirect at one edge apply in that order. Pair updates
+during core reset are ignored. With e and r as in section 10.2, a redirect
+sampled at edges e to r is ignored and owes no marker. One sampled at r+1 or
+later owes one. Decode and the back end are reset with the block, so no marker
+is owed when the reset ends. The back end sends a redirect with every update
+that changes the pair of fetches already made. An update alone applies to
+later lookups only.
 
 7.4 Contexts
 ------------
@@ -455,26 +463,32 @@ The install runs in this order:
    tag and context is already in the set.
 2. The head's bank is opposite to the bank of the last line delivered before
    the block in program order, and later lines alternate.
-3. Free ways are taken first. A way is free when it is invalid and no entry of
-   the outcome queue or the stream holds its chain. Otherwise whole chains
-   whose heads are not held are evicted, one a cycle, in a rotating order. The
-   build is dropped if too few ways can be freed. Ways are chosen and chains
-   evicted only while lookups are held and stages T and W are empty, so every
-   lookup in flight is already in the outcome queue and holds its chain.
+3. Free ways are taken first. A way is free when its line is invalid, unless
+   the line in the head way that it records is invalid too and that head way
+   is held by an entry of the outcome queue or the stream (section 6.3).
+   Otherwise whole chains whose heads are not held are evicted, one a cycle,
+   in a rotating order. The build is dropped if too few ways can be freed.
+   Ways are chosen and chains evicted only while lookups are held and stages
+   T and W are empty, so every lookup in flight is already in the outcome
+   queue and holds its chain.
 4. The data lines and the link word are written while the stream is idle, and
    the head's tag entry by read-modify-write of its macro, with lookups held.
 5. The valid bits of all lines of the chain are set in one cycle, unless a
    flush has occurred since the block's lookup, a redirect has discarded the
    block, or the cache is disabled. In those cases the build is dropped. A
    flush at the edge at which the valid bits would be set also drops the
-   build, so no valid bit is set at the edge of a flush.
+   build, so no valid bit is set at the edge of a flush. The line builder
+   reads the enable bit when it takes the block's last line and again at this
+   step. A block looked up while the bit is 0 is installed if the bit is 1 at
+   both of those points.
 
 Which ways are chosen does not change what rename sees. Hits are certain in
 two cases, which verification relies on. In both, the loop's n fetch blocks
-are distinct and cacheable, every fetch of its first pass is made at least 24
-cycles after every earlier block has been delivered, and no flush, recycle,
-redirect, template write, disable or reset happens once the first pass has
-begun.
+are distinct and cacheable, and no flush, recycle, redirect, template write,
+disable or reset happens once the first pass has begun. Every fetch of its
+first pass, and the first fetch of every later pass up to the first pass that
+must hit, is made at least 24 cycles after every earlier block has been
+delivered.
 
 * A loop whose first pass starts right after a flush, with at most four of its
   lines in each bank of a set, hits on every lookup from its second pass on,
@@ -506,9 +520,11 @@ only with a credit, and ``dec_credit`` returns 0 to 4 credits a cycle as slots
 leave the queue. Decode holds no credits after reset. The block returns all 24
 in the six cycles after ``core_rst_n`` is released, 4 a cycle. With r the
 first edge at which ``core_rst_n`` is sampled high, decode samples
-``dec_credit`` as 0 at edges r and r+1 and as 4 at edges r+2 to r+7. Decode's credit
-loop is five cycles when decode registers its credits, so 24 slots keep 4
-instructions a cycle flowing.
+``dec_credit`` as 0 at edges r and r+1 and as 4 at edges r+2 to r+7. Decode's
+credit loop is five cycles when decode registers its credits, so the credits
+never hold decode below four slots a cycle. Kept instructions leave the queue
+at ``CRACK_WIDTH`` a cycle, and slots dropped while a marker is owed at four a
+cycle.
 
 8.2 Pair update
 ---------------
@@ -569,9 +585,10 @@ handshake model (section 15):
   holding register at the edge at which ``rp_ack`` rises and held until the
   next load.
 
-These rules rely on ``core_clk`` being faster than ``rp_clk`` in mode
-``func``: the core reacts to a change of the request level within 4
-``core_clk`` cycles, which is less than two ``rp_clk`` cycles.
+These rules rely on the core reacting to a change of the request level
+within 4 ``core_clk`` cycles. ``core_clk`` must therefore be faster than twice
+``rp_clk`` (4 ``core_clk`` cycles within 2 ``rp_clk`` cycles) while the
+register port is in use.
 
 A read returns the value of the last acknowledged write, with two exceptions
 across resets. A write abandoned by ``rp_rst_n``, to any register, may or may
@@ -590,7 +607,7 @@ counters count every outcome given on ``dec_lookup_valid``.
 Address        Access Reset   Contents
 ============== ====== ======= ===========================================
 0x000 - 0x0FF  RW     --      Template store entry ``rp_addr[7:0]``
-0x100          RW     0x1     Control. Bit 0 enable: when 0 every lookup
+0x100          RW     0x1     Control. Bit 0 enable: while 0 every lookup
                               misses and nothing is installed. Bit 1
                               flush: a write of 1 flushes, reads as 0.
                               Bits 63:2 read as 0
@@ -623,9 +640,12 @@ data, held stable by the handshake. In mode ``shift`` both clocks run at
 -----------
 
 Both resets are synchronous, because no ASAP7 scan flop has an asynchronous
-reset. Each acts on its own domain only. Every clock-gate enable includes its
-domain's reset, so gated registers are cleared too. No port accepts a transfer
-while the logic behind it is in reset.
+reset. Each acts on its own domain only. The clock-gate enable of every
+register that has a reset includes its domain's reset, so gated registers are
+cleared too. ``rp_rdata`` and the front end's holding registers have no reset,
+and their gate enables are held low while ``rp_rst_n`` is low, so no
+``rp_clk`` edge in reset loads them. No port accepts a transfer while the
+logic behind it is in reset.
 
 ================= =============================================================
 Reset             Effect
@@ -676,7 +696,7 @@ and the rest of the registers close to them so that hold repair stays small.
 
 The tree builder makes the first tree with clock wires estimated on M5. It
 balances the 630 gated subtrees against the free registers only coarsely,
-and it leaves the refill columns about 100 ps after the median leaf. The
+and it leaves the refill columns about 100 ps after the mean leaf arrival. The
 flow then sets each leaf in turn, as listed below.
 
 =========================== ====================================================
@@ -689,7 +709,9 @@ Fakeram clocks              The macro clock pins are detached before the tree
                             room and helps the read paths.
 Late branches               Buffers that feed only leaves more than 10 ps after
                             the target become SLVT.
-Target                      The 99th percentile of the leaf arrivals at SS.
+Target                      The latest register leaf arrival at SS (100th
+                            percentile), which keeps the west refill
+                            registers within the port-skew window at FF.
 Delay above a gate          A clock gate whose leaves are all early gets their
                             common delay ahead of its clock pin, so that the
                             gating checks of ``ren_ready`` keep their time.
@@ -795,7 +817,7 @@ link loop: clock-to-q, way and bank select, wire,       700 ps
 data setup
 tag read, 41-bit compare, next pointer select          700 ps
 data read, 16:1 compaction select, slice register      500 ps
-refill stage one to stage two, 253 um, repeated        300 ps
+refill stage one to stage two, 282 um, repeated        300 ps
 ====================================================== ==========
 
 The first full synthesis (run 01 in ``runs/``) counted the cells below. The
