@@ -64,7 +64,7 @@ Clock    Period, ns  Mode       Notes
 ======== =========== ========== ===================================================
 core_clk 1.176       func       Everything except the register-port front end
 rp_clk   5.0         func       Register-port front end, asynchronous to core_clk
-both     10.0        shift      Scan shift at 100 MHz with ``scan_en`` high
+both     10.0        shift      Scan shift at 100 MHz, ``scan_en`` timed
 ======== =========== ========== ===================================================
 
 Setup is timed with 35 ps of uncertainty and hold with 8 ps, at SS with 5% OCV,
@@ -127,6 +127,13 @@ register port  ``rp_*``     rp_clk   2500      2500       2465
 scan           ``scan_*``   shift    4000      4000       --
 ============== ============ ======== ========= ========== =========
 
+``scan_en`` reaches the SE pins of every scan flop and clock gate through
+the block's own buffer tree. In shift it is timed from its 4000 ps budget to
+those pins within the 10 ns period, against ``core_clk``, and against one
+shift period at the ``rp_clk`` flops and gates. The chip's test controller
+must therefore change ``scan_en`` at least one shift period before the first
+clock edge that relies on its new value. In func it must be held low.
+
 All outputs come straight from registers. All inputs go to a register first,
 except ``ren_ready``, which drives the clock-gate enables of the output
 register and the skid buffer and one register. The first register of
@@ -177,7 +184,7 @@ The block is timed in two modes, listed below.
 Mode  Setting
 ===== ============================================================
 func  Main mode. ``core_clk`` at 1.176 ns, ``rp_clk`` at 5.0 ns.
-shift Both clocks at 10 ns and ``scan_en`` high.
+shift Both clocks at 10 ns, with ``scan_en`` timed as an input.
 ===== ============================================================
 
 Every flop is a mux-D scan flop. The 40 chains run from ``scan_in[39:0]`` to
