@@ -57,17 +57,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=misses",
+      "+test=misses +then=order",
       "+test=contexts",
       "+test=redirects",
       "+test=stalls",
       "+test=credits",
       "+test=longforms",
-      "+test=replace",
+      "+test=replace +then=certain_loop",
       "+test=flush",
       "+test=refill",
       "+test=reset_core",
-      "+test=reset_rp"
+      "+test=reset_rp +then=rp_abandon"
     ]
   },
   "spec": "doc/specification.rst",

@@ -223,6 +223,7 @@ OP_RP_RESET_ON = 0x14
 OP_RP_RESET_OFF = 0x15
 OP_REFILL = 0x16
 OP_LOOP = 0x17
+OP_RP_RESET_ACK = 0x18
 
 FETCH_MEASURE = 1
 FETCH_ALIAS = 2
@@ -538,6 +539,12 @@ class Case:
 
     def rp_reset_off(self):
         self.emit(OP_RP_RESET_OFF)
+
+    # rp_rst_n first sampled low offset edges after the edge at which the
+    # pending access would be acknowledged, with the request dropped
+    def rp_reset_at_ack(self, offset):
+        self.close_loop()
+        self.emit(OP_RP_RESET_ACK, offset & 0xFFFFFF)
 
     def latency(self, block):
         self.close_loop()
@@ -1524,8 +1531,116 @@ def run_reset_rp():
     return case
 
 
+def run_order():
+    case = Case('order', 113, 20000)
+    sets = case.rng.sample(range(64), 9)
+    target = case.single_block(3, sets[8])
+    case.install([target])
+
+    # Eight misses ahead of a hit fill the cracker with four blocks.
+    case.section()
+    burst = [case.single_block(count, set_index)
+             for count, set_index in zip((2, 10, 1, 1, 10, 1, 4, 1), sets)]
+    for block in burst:
+        case.fetch(block)
+    case.expect_hits([target])
+    case.fetch(target)
+    case.idle()
+
+    case.section()
+    for block in burst + [target]:
+        case.fetch(block)
+    case.idle()
+
+    case.section()
+    for _ in range(8):
+        counts = [case.rng.choice((1, 1, 2, 4, 10)) for _ in range(case.rng.randrange(4, 9))]
+        blocks = [case.single_block(count, case.rng.choice(sets[:8])) for count in counts]
+        for block in blocks:
+            case.fetch(block)
+        case.expect_hits([target])
+        case.fetch(target)
+        case.idle()
+    return case
+
+
+def run_certain_loop():
+    case = Case('certain_loop', 114, 20000)
+    set_index = case.rng.randrange(64)
+    chains = {}
+    for name, low, high in (('P', 25, 33), ('Q', 25, 33), ('R', 25, 33), ('S', 1, 9)):
+        chains[name] = case.single_block(case.rng.randrange(low, high), set_index)
+    loop = [case.single_block(case.rng.randrange(low, high), set_index)
+            for low, high in ((1, 9), (9, 17), (1, 9))]
+    assert [len(case.lines(chains[name], 0)) for name in 'PQRS'] == [4, 4, 4, 1]
+    assert [len(case.lines(block, 0)) for block in loop] == [1, 2, 1]
+
+    # Stale chains in one set, then a loop of n = 3 that must hit from pass 4
+    case.section()
+    for name in 'SQPRS':
+        case.idle()
+        case.fetch(chains[name])
+    case.loop_begin(loop)
+    for loop_pass in range(6):
+        for position, block in enumerate(loop):
+            if (loop_pass == 0 and position > 0) or (position == 0 and 0 < loop_pass < 4):
+                case.idle()
+            case.fetch(block)
+    case.idle()
+
+    # A flush while a hit waits behind a miss in its set. The miss's build is
+    # dropped at install but still writes its lines, so it must keep off the
+    # held chain's ways, whose lines the flush has cleared.
+    case.section()
+    other = (set_index + 1 + case.rng.randrange(63)) % 64
+    for _ in range(4):
+        held = case.single_block(case.rng.randrange(9, 33), other)
+        case.install([held])
+        miss = case.single_block(case.rng.randrange(25, 33), other)
+        case.decode(hold=True)
+        case.fetch(miss)
+        case.expect_hits([held])
+        case.fetch(held)
+        case.sync()
+        case.wait(8)
+        # The held block's outcome is taken before the flush, so its hit check
+        # ends here without a drain, which decode's hold would block.
+        case.loop = None
+        case.rp_write(REG_CONTROL, 0x3)
+        case.decode()
+        case.idle()
+    return case
+
+
+def run_rp_abandon():
+    case = Case('rp_abandon', 115, 20000)
+    blocks = [case.single_block(case.rng.randrange(1, 17)) for _ in range(4)]
+    near = 0x20
+    far = 0x21
+    case.rp_write(near, case.rng.getrandbits(64))
+    case.rp_write(far, case.rng.getrandbits(64))
+
+    # A template read cut short by rp_rst_n around its acknowledge
+    case.section()
+    for offset in (-2, -1, 0, 1, 2):
+        case.rp_read(near)
+        case.rp_read(far, wait=False)
+        case.rp_reset_at_ack(offset)
+        case.wait(44)
+        case.rp_reset_off()
+        case.rp_read(far)
+        case.rp_read(near)
+        for block in blocks:
+            case.fetch(block)
+    case.idle()
+    return case
+
+
 RUNS = [run_workload, run_misses, run_contexts, run_redirects, run_stalls, run_credits,
         run_longforms, run_replace, run_flush, run_refill, run_reset_core, run_reset_rp]
+
+# cases that a bench run takes up after its own, by +then=NAME
+RUNS += [run_order, run_certain_loop, run_rp_abandon]
 
 
 # =============================================================================

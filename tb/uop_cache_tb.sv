@@ -47,6 +47,7 @@ module uop_cache_tb;
   localparam int OP_RP_RESET_OFF   = 'h15;
   localparam int OP_REFILL         = 'h16;
   localparam int OP_LOOP           = 'h17;
+  localparam int OP_RP_RESET_ACK   = 'h18;
 
   localparam int FETCH_MEASURE        = 1;
   localparam int FETCH_ALIAS          = 2;
@@ -1312,6 +1313,161 @@ module uop_cache_tb;
     fail($sformatf("latency probe: block %0d missed four times in a row with the stream idle", block));
   endtask
 
+  // ==========================================================================
+  // Register port around rp reset
+  // ==========================================================================
+
+  // The master checks rp_rdata only at edges out of rp reset. This block
+  // covers the edges that it skips, where rp_ack can rise only at the first.
+  int          request_edges = 0;
+  int          ack_edges = 0;
+  bit          rp_low_before = 0;
+  bit          ack_before = 0;
+  logic [63:0] rdata_before;
+
+  always @(posedge rp_clk) begin
+    bit rise;
+    rise = rp_ack === 1'b1 && !ack_before;
+    if ((rp_rst_n == 1'b0 || rp_low_before) && rp_rdata !== rdata_before
+        && !(rise && (!access_write || read_abandoned)))
+      fail($sformatf("rp_rdata changed from %016h to %016h at an rp_clk edge in rp reset, where rp_ack stays low",
+                     rdata_before, rp_rdata));
+
+    if (rp_req === 1'b1)
+      request_edges++;
+    else
+      request_edges = 0;
+    if (rise && rp_req === 1'b1 && rp_rst_n == 1'b1)
+      ack_edges = request_edges;
+
+    rp_low_before = rp_rst_n == 1'b0;
+    ack_before = rp_ack === 1'b1;
+    rdata_before = rp_rdata;
+  end
+
+  // ack_edges counts the edges from the first that samples rp_req high to
+  // the first that samples rp_ack high. rp_rst_n is driven low two edges
+  // after the target count, so offset 0 puts the first edge that samples it
+  // low where the front end takes the acknowledge, if this access takes as
+  // long as the last one.
+  task automatic rp_reset_at_ack(int offset);
+    int target;
+    if (offset >= 'h80_0000)
+      offset -= 'h100_0000;
+    target = ack_edges - 3 + offset;
+    if (target < 1)
+      fail($sformatf("bench: rp reset at acknowledge offset %0d falls before the request", offset));
+    while (request_valid || (rp_state == 1 && request_edges < target))
+      next_negedge();
+    if (rp_state != 1)
+      $display("note: access at %03h acknowledged before its rp reset", access_addr);
+    rp_reset_drop = 1;
+    rp_reset_request = 1;
+    while (!rp_in_reset)
+      next_negedge();
+  endtask
+
+  // ==========================================================================
+  // Chained cases
+  // ==========================================================================
+
+  // A run goes on to the cases named in +then=NAME,NAME after its own, each
+  // from a power-up reset of both domains.
+  string chain = "";
+  bit    chain_read = 0;
+
+  task automatic next_case(output bit found);
+    string name;
+    string base;
+    int    comma;
+
+    found = 0;
+    if (!chain_read) begin
+      chain_read = 1;
+      void'($value$plusargs("then=%s", chain));
+    end
+    if (chain == "")
+      return;
+    comma = chain.len();
+    for (int i = chain.len() - 1; i >= 0; i--)
+      if (chain[i] == ",")
+        comma = i;
+    name = chain.substr(0, comma - 1);
+    chain = (comma < chain.len()) ? chain.substr(comma + 1, chain.len() - 1) : "";
+
+    // end of the case before
+    wait_idle(8);
+    while (request_valid || rp_finished < rp_issued)
+      next_negedge();
+    if (credits != CREDITS)
+      fail($sformatf("decode ends with %0d credits, expected %0d", credits, CREDITS));
+    $display("run %s: done at cycle %0d, %0d groups, %0d micro-ops so far", test_name, cycle, groups_taken, uops_taken);
+
+    // both resets, with the next case's tables read meanwhile
+    core_garbage = 0;
+    rp_reset_drop = 1;
+    core_reset_request = 1;
+    rp_reset_request = 1;
+
+    base = folder.substr(0, folder.len() - test_name.len() - 3);
+    test_name = name;
+    folder = {base, "/", name, "/"};
+    for (int i = 0; i < 16; i++)
+      params[i] = '0;
+    for (int i = 0; i < MAX_SCRIPT; i++)
+      script[i] = '0;
+    index_map.delete();
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, "blocks.hex"}, block_mem);
+    $readmemh({folder, "insts.hex"}, inst_mem);
+    $readmemh({folder, "pairs.hex"}, pair_mem);
+    $readmemh({folder, "uops.hex"}, uop_mem);
+    $readmemh({folder, "index.hex"}, index_mem);
+    $readmemh({folder, "script.hex"}, script);
+    block_count = params[0];
+    pair_count = params[1];
+    version_count = params[2];
+    cycle_limit = cycle + params[4];
+    for (int i = 0; i < params[8]; i++)
+      index_map[(int'(index_mem[i][95:80]) * MAX_PAIRS + int'(index_mem[i][79:72])) * 8 + int'(index_mem[i][71:64])] = i;
+    if (block_count == 0 || pair_count == 0 || version_count == 0) begin
+      $display("BENCH FAIL case tables for %s missing or empty", test_name);
+      $finish;
+    end
+    core_seed ^= 64'(params[3]) << 17;
+    rp_seed ^= 64'(params[3]) << 29;
+
+    // script state back to its start values
+    for (int i = 0; i < MAX_BLOCKS * MAX_PAIRS; i++)
+      last_fetch[i] = -1;
+    for (int i = 0; i < MAX_PAIRS; i++)
+      pair_clear[i] = 0;
+    global_clear = 0;
+    known_disabled = 0;
+    history_count = 0;
+    history_open(params[7]);
+    ren_mode = REN_HIGH;
+    ren_percent = 0;
+    fetch_gap = 0;
+    decode_old = 0;
+    decode_width = 4;
+    decode_stall = 0;
+    decode_hold = 0;
+    refill_mode = 0;
+    loop_size = 0;
+    loop_certain = 0;
+    measure_first = -1;
+    decode_first = -1;
+    $display("run %s: %0d blocks, %0d pairs, %0d template versions", test_name, block_count, pair_count, version_count);
+
+    repeat (48) next_negedge();
+    core_reset_request = 0;
+    rp_reset_request = 0;
+    while (in_reset || !rp_rst_n)
+      next_negedge();
+    found = 1;
+  endtask
+
   initial begin : run
     logic [127:0] step;
     int op;
@@ -1375,7 +1531,14 @@ module uop_cache_tb;
       b = step[95:64];
       d = step[63:0];
       case (op)
-        OP_END: break;
+        OP_END: begin
+          bit found;
+          next_case(found);
+          if (!found)
+            break;
+          mark = 0;
+          pc = -1;
+        end
         OP_FETCH: begin
           fifo_block[fifo_tail % FIFO] = a;
           fifo_flags[fifo_tail % FIFO] = b;
@@ -1458,6 +1621,7 @@ module uop_cache_tb;
           loop_size = a;
           loop_certain = b;
         end
+        OP_RP_RESET_ACK: rp_reset_at_ack(a);
         default: fail($sformatf("bench: unknown script step %02h", op));
       endcase
     end
