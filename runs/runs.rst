@@ -43,6 +43,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 19   release 1.0: base, sign-off    final       +9.9      0.0        +5.2     0         0     71,226 cells
 19   release 1.0: ECO A, sign-off   final       +9.8      0.0        +5.2     0         0     71,228 cells
 19   release 1.0: ECO A+B, sign-off final       +5.9      0.0        +3.9     0         4     71,267 cells
+20   mended RTL, clean clone        global rt.  -35.0     -0.306     +15.0    0         --    72,348 cells
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -120,3 +121,8 @@ other three are the sign-off command's on each revision's final
 database, setup at SS and hold at FF, DRC column the routing check's
 violations. The base and ECO A passed; ECO A+B failed on 4 routing and 2
 DRC markers at one M4 place that its checker repair left.
+
+Run 20 (``runs/20_release.rst``) is ``make signoff`` from a fresh clone at
+commit 4f22ad7, the first layout of the mended RTL. Its row is the flow's
+repair at global route, with hold as the repair's last row against its
+15 ps margin.

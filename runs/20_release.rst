@@ -1,0 +1,71 @@
+===================================================
+Run 20: make signoff of the Mended RTL, Clean Clone
+===================================================
+
+1. Run
+======
+
+The RTL changed at commit 4f22ad7 in three places, each the cause of a
+failing bench input (the bench cases ``order``, ``certain_loop`` and
+``rp_abandon``, commit 94fa333): the block counts of ``fetch_lookup`` and ``line_builder`` are
+3 bits wide, an invalid line is free unless its recorded head line is
+invalid and held, and the gate enables of ``rp_rdata`` and the holding
+registers include ``rp_rst_n``. The same commit lets the flow time the hold
+of ``scan_en`` (its setup stays cut in func), and later commits time
+``scan_en`` in shift. Every stage of the base and of both ECO revisions
+must therefore be built again. The build machine's cache folder came back
+empty, so nothing of run 19 was kept.
+
+Run 20 is
+
+.. code-block:: text
+
+   make signoff FLOW_THREADS=12 ECO_THREADS=8 SIGNOFF_ARGS=--record
+
+in a fresh clone of main at commit 4f22ad7 with an empty build folder,
+started at 19:36. The base stages' inputs (RTL, ``constraints/func.sdc``
+and the flow's hooks) are those of 4f22ad7 and did not change after it.
+The ECO patches, the bench, the shift constraints and the documents
+changed in later commits, which the clone takes before its ECO stages and
+sign-offs run.
+
+2. Stages up to the Route
+=========================
+
+Elapsed times and peak memory from the stages' logs, beside the bench
+and early sign-off runs of the same session:
+
+============================ ========== ============ ===========
+Stage                        Elapsed    Peak memory  Run 19
+============================ ========== ============ ===========
+Synthesis                    4.3 min    0.8 GB       2.1 min
+Floorplan, macros, grid      3.3 min    1.1 GB       1.6 min
+Global placement             8.5 min    1.8 GB       5.7 min
+Resizing, detailed placement 3.1 min    1.2 GB       1.6 min
+Clock tree                   21.6 min   2.1 GB       9.7 min
+Global route and repair      33.5 min   3.4 GB       11.4 min
+============================ ========== ============ ===========
+
+Global route ended at 20:50 with 1,027,162 um of global wire (run 19:
+1,032,732 um), 72,348 cells after repair and 960 hold buffers (run 19:
+388). The repair at global route ended at -35.0 ps of setup, where run 19
+read +10.5 ps. Its last line:
+
+.. code-block:: text
+
+   final |  25 |  70 |  11 |  0 |  5 |  -0.0% |  -34.977 |  -261440.6 |  -305.6 |  16 | u_xbar_slice0/u_skid_gate1/u_icg/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The failing endpoints are the gating checks of the skid and output clock
+gates of ``deliver`` and the crossbar slices, which ``ren_ready`` drives
+through five levels of logic. A session of its own on a copy of the
+database (placement estimate, propagated clocks) reads the same group at
+-65.1 ps, the gate clocked 545 ps after the edge and the port's reference
+register later. The clock tree's register leaves lie within 40.4 ps of
+each other (placement estimate). The ``scan_en`` net has 373 buffers and
+one hold cell at its port, and its hold at the SE pins is +74.3 ps at
+least.
+
+The run went on into the detailed router with this figure, because the
+route is needed for any repair of these gating checks on extracted wires
+and the session could not have reached a second route.

@@ -21,6 +21,24 @@ and below the second row. Routing pictures are kept in the run records.
 
 ## Targets and results
 
+### Status of the current RTL
+
+The RTL, the shift constraints and the bench changed after release 1.0,
+from commit 4f22ad7 on: the block counts of the fetch lookup and the line
+builder are 3 bits wide, an invalid line is free unless its recorded head
+line is invalid and held, the gate enables of `rp_rdata` and the register
+port's holding registers include `rp_rst_n`, and `scan_en` is timed in
+shift (specification, sections 6.3, 7.7 and 10.2; integration notes,
+section 5). Three bench cases (`order`, `certain_loop` and `rp_abandon`),
+each chained after an existing run, failed on the RTL before 4f22ad7 and
+pass on it, and the ECO patches were made again on the new base. No layout
+of this RTL is signed off yet. Run 20, one
+`make signoff FLOW_THREADS=12 ECO_THREADS=8 SIGNOFF_ARGS=--record` from a
+fresh clone with an empty build folder, lays out the base and both ECO
+revisions with these changes (`runs/20_release.rst`). The figures and
+verdicts below are release 1.0's, made from the RTL before these changes,
+and are kept as its record.
+
 ### Release 1.0
 
 Release 1.0 is run 19 (`runs/19_release.rst`): one `make signoff
@@ -105,7 +123,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the generated test cases match the reference model, runs the
 four-state reset simulation, runs the sign-off command on the lock, the design
-description, the twelve testbench runs, coverage and the mutants, and takes
+description, the twelve testbench runs (three of which run a second case after
+their own, with `+then=NAME`), coverage and the mutants, and takes
 the flow through synthesis, floorplan and placement, then holds the placed
 database to the floorplan and scan rules and runs the early sign-off on it.
 A clean-clone run of `.ci/run` with an empty HOME took 1,133 s at commit
@@ -380,11 +399,28 @@ The following are known and not yet closed:
 - The set-pipeline model keeps a miss at the head of the outcome queue until its
   install ends. The RTL takes it off when the cracker starts the block; that
   order was not model-checked. The checked model has one way in each bank.
-- After a reset every line that was never installed records head way 0, so
-  while the chain at way 0 waits in the outcome queue none of those lines
-  counts as free. The install rules of the specification (section 7.7) can be
-  read to call them free. This costs capacity, not function, and was found by
-  reading `line_builder.v`, not by simulation.
+- An invalid line whose recorded head way is that of a chain cleared by a
+  flush or a recycle while held (its head line invalid and held) is kept
+  from reuse until the chain is released, also when the line belongs to an
+  older chain or was never installed. The rule of the specification
+  (section 7.7, step 3) says so; it costs capacity only while such a chain
+  is held.
+- The widening of `open_blocks` and `skip_blocks` in `line_builder.v` to 3
+  bits and the `rp_rst_n` term in the enable of the holding registers' gate
+  cannot be seen at the ports: no bench case fails on the 2-bit counts or
+  without that term, and a probe never saw `open_blocks` reach 4. The widths
+  follow the cracker's four blocks, and assertions hold each count to it.
+- `rp_abandon` places its rp reset by the previous read's measured
+  acknowledge time, at offsets of -2 to +2 edges; it relies on the next
+  read taking as long, and in its run only offset 0 met the acknowledge edge.
+- Mutant 102 of the current draw (`valid_array.v` line 52, `!rst_n` stuck
+  at 0 in the load of one line's context and head way) survives: the bench
+  starts from zeroed registers, so a line that reset does not load reads
+  the same. It is one of 20 control mutants (19 caught).
+- Run 20's repair at global route ended at -35.0 ps of setup on the gating
+  checks of the skid and output clock gates that `ren_ready` drives, where
+  run 19 read +10.5 ps (`runs/20_release.rst`, section 2). The route and its
+  timing rounds had not ended at this landing.
 - With registers started at random in Verilator, the assertion at
   `deliver.v` line 221 fires in the first cycle, because `core_reset_n`
   itself starts high. The bench starts from zeroed registers and is not
