@@ -132,6 +132,8 @@ dict for {name net} $slow {
   }
 }
 
+set moved [move_input_buffers $block 30]
+
 # Repair
 # Buffer removal, pin swaps and cloning move pins between nets of cells that
 # otherwise stay as they are, which this stage would not reroute, so they
@@ -193,13 +195,13 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco timing: $mended hold cells at endpoints that repair left"
 
-# Legalize the new and resized cells only
+# Legalize the new, resized and moved cells only
 source $::env(UOP_ROOT)/flow/legalize_wrap.tcl
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && $name ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }

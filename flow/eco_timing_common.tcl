@@ -182,3 +182,50 @@ proc replace_tie_driven_cells {block} {
   }
   return $count
 }
+
+# Input buffers far from their pins
+# The port budgets end at the pin, so an input's first buffer belongs next to
+# it. Placement can pull that buffer toward its loads and leave the outside
+# driver a long wire (run 20: the buffer of ren_ready 98.6 um from its pin
+# over a data macro, 73.7 ps on the port net at global route). Each such
+# buffer is set at its pin, inside the core, for the legalization after the
+# repair. Clock inputs keep their tree. Returns the names of the moved cells.
+proc move_input_buffers {block reach_um} {
+  set micron [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set moved  {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    dict set inputs [get_name $port] 1
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![dict exists $inputs [$bterm getName]] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst   [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+    if {$distance <= $reach_um} {
+      continue
+    }
+    set new_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set new_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $new_x $new_y
+    puts [format "eco timing: input buffer %s of %s moved from %.1f um to its pin" \
+      [$inst getName] [$bterm getName] $distance]
+    lappend moved [$inst getName]
+  }
+  return $moved
+}
