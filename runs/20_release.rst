@@ -69,3 +69,26 @@ least.
 The run went on into the detailed router with this figure, because the
 route is needed for any repair of these gating checks on extracted wires
 and the session could not have reached a second route.
+
+The cause is the place of ``ren_ready``'s input buffer. The pin lies on
+the north edge at (155.6, 194.0) um, over a data macro, and placement had
+pulled the buffer (``input584``) to (155.3, 95.9) um below the macro row,
+98.6 um away. The outside driver therefore carries that wire, 73.7 ps on
+the port net, before the gates of ``deliver`` at (211.8, 72.9) um and of
+the crossbar slices at (54.7, 143.4) and (249.5, 138.5) um. The layout at
+global route is in ``runs/20_global_route.png``.
+
+3. Input Buffer at its Pin
+==========================
+
+The timing rounds now move an input's first buffer to its pin when it lies
+over 30 um away, before their repair, and legalize and route it with the
+round's other changes (commit a127862). On a copy of the global-route
+database, in a session of its own with the placement estimate, the move
+took that one buffer to (155.6, 192.8) um and the worst setup from -65.1
+to -42.5 ps; a repair after it reached -41.0 ps and added 90 hold cells
+(+15.2 ps). The move alone does not close the gating checks.
+
+The clone was pulled to commit a127862 at 21:56, while the router ran its
+first pass, so the timing rounds run with the move. The stamps of every
+stage up to the route are unchanged by that pull.
