@@ -133,6 +133,9 @@ dict for {name net} $slow {
 }
 
 set moved [move_input_buffers $block 30]
+if {$setup_miss} {
+  delay_gate_clocks $block $setup_margin $hold_margin
+}
 
 # Repair
 # Buffer removal, pin swaps and cloning move pins between nets of cells that

@@ -229,3 +229,122 @@ proc move_input_buffers {block reach_um} {
   }
   return $moved
 }
+
+# Clock delay ahead of late-enabled clock gates
+# A gate's clock pin sits ahead of its own subtree, so the gating check of
+# an enable that comes late from a port (ren_ready into the skid and output
+# gates) has less time than the registers below the gate (run 20: gates
+# clocked 545 ps after the edge). Where that check misses the margin, delay
+# cells go ahead of the gate's clock pin, which moves the gate and its
+# leaves later together. The delay is bounded by the setup slack of the
+# paths that the leaves launch and by the hold slack at the leaves' inputs
+# whose setup slack could not pay for a hold cell; the other inputs, such as
+# scan inputs, get their hold cells from the repair after this. Gates with
+# port registers below them are left alone, since those registers are held
+# to the port-skew limit. Returns the number of gates delayed.
+proc gate_leaves {gate} {
+  set leaves {}
+  set nets {}
+  set output [$gate findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    lappend nets [$output getNet]
+  }
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+proc delay_gate_clocks {block setup_margin hold_margin} {
+  set delay_cell BUFx2_ASAP7_75t_R
+  set step       25.0
+  set port_cells [port_register_cells]
+  set delayed    0
+
+  # The paths are read before any edit, which would leave them stale.
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    set gate  [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"
+        && ![dict exists $misses [$gate getName]]} {
+      dict set misses [$gate getName] [expr {$setup_margin - [get_property $path slack]}]
+    }
+  }
+
+  dict for {gate_name need} $misses {
+    set gate [$block findInst $gate_name]
+
+    # Room on the leaves
+    set launch_room 1e9
+    set hold_room   1e9
+    set port_leaf   0
+    foreach leaf [gate_leaves $gate] {
+      if {[dict exists $port_cells [$leaf getName]]} {
+        set port_leaf 1
+      }
+      foreach pin [$leaf getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set sta_pin [get_pins -quiet "[$leaf getName]/[[$pin getMTerm] getName]"]
+        if {[llength $sta_pin] != 1} {
+          continue
+        }
+        if {[[$pin getMTerm] getName] eq "CLK"} {
+          set launch_room [expr {min($launch_room, [get_property $sta_pin slack_max] - $setup_margin)}]
+        } elseif {[$pin isInputSignal] && [get_property $sta_pin slack_max] < 60 + $setup_margin} {
+          set hold_room [expr {min($hold_room, [get_property $sta_pin slack_min] - $hold_margin)}]
+        }
+      }
+    }
+    set delay [expr {min($need, $launch_room, $hold_room)}]
+    set count [expr {int($delay / $step)}]
+    if {$port_leaf || $count < 1} {
+      puts [format "eco timing: gate %s misses by %.1f ps, left (port registers %d, launch room %.1f, hold room %.1f ps)" \
+        [$gate getName] $need $port_leaf $launch_room $hold_room]
+      continue
+    }
+
+    # Delay cells at the gate
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    regsub -all {[/\[\]]} "eco_gate_delay_[$gate getName]" _ stem
+    set index 0
+    for {set added 0} {$added < $count} {incr added} {
+      while {[$block findInst "${stem}_$index"] ne "NULL"} {
+        incr index
+      }
+      set name "${stem}_$index"
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      set feed [$clock_pin getNet]
+      $clock_pin disconnect
+      [$inst findITerm A] connect $feed
+      [$inst findITerm Y] connect $net
+      $clock_pin connect $net
+    }
+    puts [format "eco timing: gate %s misses by %.1f ps, %d delay cells ahead of its clock (launch room %.1f, hold room %.1f ps)" \
+      [$gate getName] $need $count $launch_room $hold_room]
+    incr delayed
+  }
+  return $delayed
+}
