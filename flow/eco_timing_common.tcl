@@ -53,7 +53,9 @@ proc worst_clock_slew {} {
 # scripts/clock_report.tcl this counts the chain ends at scan_in and
 # scan_out, as the sign-off command does (run 14: u_rp_if/u_req_sync/q, a
 # chain's first register, was over its port-skew limit). Their clock
-# arrival is bound by the port-register skew limit.
+# arrival is bound by the port-register skew limit. Each name is kept also
+# as the database writes it, with its brackets escaped, so that a lookup by
+# a database instance's name finds it.
 proc port_register_cells {} {
   set quiet {core_rst_n rp_rst_n scan_en}
   set inputs {}
@@ -65,7 +67,10 @@ proc port_register_cells {} {
   set cells {}
   foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
                        [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
-    dict set cells [get_full_name $cell] 1
+    set name [get_full_name $cell]
+    dict set cells $name 1
+    regsub -all {([][])} $name {\\\1} escaped
+    dict set cells $escaped 1
   }
   return $cells
 }
@@ -239,9 +244,11 @@ proc move_input_buffers {block reach_um} {
 # leaves later together. The delay is bounded by the setup slack of the
 # paths that the leaves launch and by the hold slack at the leaves' inputs
 # whose setup slack could not pay for a hold cell; the other inputs, such as
-# scan inputs, get their hold cells from the repair after this. Gates with
-# port registers below them are left alone, since those registers are held
-# to the port-skew limit. Returns the number of gates delayed.
+# scan inputs, get their hold cells from the repair after this. Port
+# registers below a gate are held to the port-skew limit (5% of the period,
+# 58.8 ps, from the mean arrival of the port registers), so with them the
+# delay also stops where the latest of them would lie 35 ps after that mean.
+# Returns the number of gates delayed.
 proc gate_leaves {gate} {
   set leaves {}
   set nets {}
@@ -273,8 +280,25 @@ proc gate_leaves {gate} {
 proc delay_gate_clocks {block setup_margin hold_margin} {
   set delay_cell BUFx2_ASAP7_75t_R
   set step       25.0
+  set step_most  30.0
   set port_cells [port_register_cells]
+  set port_skew  35.0
   set delayed    0
+
+  # Mean clock arrival of the core_clk port registers, in ps
+  set sum   0.0
+  set count 0
+  foreach name [dict keys $port_cells] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {[llength $pin] == 1 && [string first "\\" $name] < 0} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && [lindex [get_property $pin clocks] 0] ne "" && [get_name [lindex [get_property $pin clocks] 0]] eq "core_clk"} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  set port_mean [expr {$count > 0 ? $sum / $count : 0.0}]
 
   # The paths are read before any edit, which would leave them stale.
   set misses {}
@@ -293,10 +317,15 @@ proc delay_gate_clocks {block setup_margin hold_margin} {
     # Room on the leaves
     set launch_room 1e9
     set hold_room   1e9
-    set port_leaf   0
+    set port_room   1e9
     foreach leaf [gate_leaves $gate] {
       if {[dict exists $port_cells [$leaf getName]]} {
-        set port_leaf 1
+        set clock_pin [get_pins -quiet "[$leaf getName]/CLK"]
+        if {[llength $clock_pin] == 1} {
+          set port_room [expr {min($port_room, $port_mean + $port_skew - [get_property $clock_pin arrival_max_rise])}]
+        } else {
+          set port_room 0.0
+        }
       }
       foreach pin [$leaf getITerms] {
         if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} {
@@ -313,11 +342,11 @@ proc delay_gate_clocks {block setup_margin hold_margin} {
         }
       }
     }
-    set delay [expr {min($need, $launch_room, $hold_room)}]
-    set count [expr {int($delay / $step)}]
-    if {$port_leaf || $count < 1} {
-      puts [format "eco timing: gate %s misses by %.1f ps, left (port registers %d, launch room %.1f, hold room %.1f ps)" \
-        [$gate getName] $need $port_leaf $launch_room $hold_room]
+    set room  [expr {min($launch_room, $hold_room, $port_room)}]
+    set count [expr {min(int($need / $step + 0.5), int($room / $step_most))}]
+    if {$count < 1} {
+      puts [format "eco timing: gate %s misses by %.1f ps, left (launch room %.1f, hold room %.1f, port room %.1f ps)" \
+        [$gate getName] $need $launch_room $hold_room $port_room]
       continue
     }
 
@@ -342,8 +371,8 @@ proc delay_gate_clocks {block setup_margin hold_margin} {
       [$inst findITerm Y] connect $net
       $clock_pin connect $net
     }
-    puts [format "eco timing: gate %s misses by %.1f ps, %d delay cells ahead of its clock (launch room %.1f, hold room %.1f ps)" \
-      [$gate getName] $need $count $launch_room $hold_room]
+    puts [format "eco timing: gate %s misses by %.1f ps, %d delay cells ahead of its clock (launch room %.1f, hold room %.1f, port room %.1f ps)" \
+      [$gate getName] $need $count $launch_room $hold_room $port_room]
     incr delayed
   }
   return $delayed
