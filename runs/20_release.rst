@@ -89,6 +89,39 @@ took that one buffer to (155.6, 192.8) um and the worst setup from -65.1
 to -42.5 ps; a repair after it reached -41.0 ps and added 90 hold cells
 (+15.2 ps). The move alone does not close the gating checks.
 
-The clone was pulled to commit a127862 at 21:56, while the router ran its
-first pass, so the timing rounds run with the move. The stamps of every
-stage up to the route are unchanged by that pull.
+4. Clock Delay ahead of the Gates
+=================================
+
+The gating checks still missed after the move, because a gate's clock pin
+sits ahead of its own subtree: the enable from the port has less time than
+the registers below the gate. The rounds now also put BUFx2 delay cells
+ahead of the clock pin of each gate whose enable misses the setup margin,
+one for each 25 ps missed (rounded), which moves the gate and its leaves
+later together (commits 1ff260e and fccd9ff). The delay is bounded by the
+setup slack of the paths that the leaves launch, by the hold slack at leaf
+inputs whose setup slack could not pay for a hold cell, and, above port
+registers, by a 35 ps distance of the latest of them from the port
+registers' mean arrival. The same change made the port-register lookups
+match the database's escaped names; before it, no register of a bus counted
+as a port register in the slow-leaf split of the rounds.
+
+On the same copy (placement estimate) the steps gave the figures below.
+
+================================== ============ ============ ===========
+Step                               Worst setup  Hold cells   Worst hold
+================================== ============ ============ ===========
+Global route as saved              -65.1 ps     --           --
+Input buffer at its pin            -42.5 ps     --           --
+Delay ahead of 14 of 16 gates      -19.4 ps     --           --
+Repair after the steps             -19.0 ps     266          +15.2 ps
+================================== ============ ============ ===========
+
+The two gates left are output gates of the crossbar slices, one held by
+the port-skew distance (19.7 ps of room) and one by a hold slack (19.1 ps
+of room). A first version crashed in OpenSTA because it read its paths
+after the first edit; the paths are now read before any edit.
+
+The clone was pulled to commit a127862 at 21:56 and to fccd9ff at 22:24,
+while the router ran its first and second passes, so the timing rounds run
+with both steps. The stamps of every stage up to the route are unchanged by
+those pulls.

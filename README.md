@@ -164,6 +164,12 @@ resumed leg does not call the router: it writes the newest snapshot as the
 route, and the snapshot's markers go to the repair after the router
 checker below (`runs/15_rebuild.rst`, section 5).
 
+Before its repair, each timing round moves an input's first buffer that
+lies over 30 um from its pin to the pin, and puts delay cells ahead of the
+clock pin of a clock gate whose enable misses its gating check, within the
+setup and hold slack of the registers below the gate and, above port
+registers, within 35 ps of their mean arrival (`flow/eco_timing_common.tcl`).
+
 The ECO stages reroute on a routed database with every routed net held as
 fixed special wiring (`flow/eco/reroute.tcl`), so that the router routes
 only the nets without wires; a later session gives the held nets their
