@@ -125,3 +125,23 @@ The clone was pulled to commit a127862 at 21:56 and to fccd9ff at 22:24,
 while the router ran its first and second passes, so the timing rounds run
 with both steps. The stamps of every stage up to the route are unchanged by
 those pulls.
+
+5. Router
+=========
+
+The detailed router started at 20:57 on 12 threads, beside the bench,
+early sign-off, copy sessions and two clean-clone CI runs of this session.
+Its counts after each pass, from ``5_2_route.log``:
+
+============ ===================================================
+Run          Violations after each pass
+============ ===================================================
+20           29,474  4,821
+19           29,403  5,056  3,745  232  40  19  4  4  2  2  2  2  2  0
+============ ===================================================
+
+At 00:35 the third pass had run 58 minutes (peak 37.6 GB so far). The
+timing rounds, the checker repair, the ECO revisions and the sign-offs had
+not started, so no timing figure of the routed base exists yet. The run
+stops with the session; the same command in the same checkout resumes
+from the saved stages, the router from its last saved pass.

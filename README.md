@@ -425,8 +425,13 @@ The following are known and not yet closed:
   the same. It is one of 20 control mutants (19 caught).
 - Run 20's repair at global route ended at -35.0 ps of setup on the gating
   checks of the skid and output clock gates that `ren_ready` drives, where
-  run 19 read +10.5 ps (`runs/20_release.rst`, section 2). The route and its
-  timing rounds had not ended at this landing.
+  run 19 read +10.5 ps (`runs/20_release.rst`, section 2). The timing
+  rounds now move `ren_ready`'s input buffer to its pin and delay the clocks
+  of the late-enabled gates (sections 3 and 4), which took the worst setup
+  from -65.1 to -19.0 ps on a copy of that database with the placement
+  estimate. Two output gates of the crossbar slices are left by their port
+  and hold room. Whether the routed base meets setup is not yet known: at
+  this landing the router was in its third pass.
 - With registers started at random in Verilator, the assertion at
   `deliver.v` line 221 fires in the first cycle, because `core_reset_n`
   itself starts high. The bench starts from zeroed registers and is not
