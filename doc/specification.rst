@@ -297,11 +297,12 @@ a chain is written.
 A valid line belongs to the chain whose head way it records. The valid bits of
 a chain are changed only together, in one cycle, within one row of the valid
 array, so a chain never loses a line while another stays valid. An invalid line
-keeps the head way that it last recorded. It is held, and not free for reuse,
-when the line in that head way is invalid too and an entry of the outcome queue
-or the stream holds that way as a head. This keeps the lines of a chain that a
-flush or a recycle cleared while it was held, so no pointer can lead into a
-reused way. Every other invalid line is free.
+keeps the head way that it last recorded, which is way 0 after a core reset
+(section 10.2). It is held, and not free for reuse, when the line in that head
+way is invalid too and an entry of the outcome queue or the stream holds that
+way as a head. This keeps the lines of a chain that a flush or a recycle
+cleared while it was held, so no pointer can lead into a reused way. Every
+other invalid line is free.
 
 A lookup hits only a valid head (head way equal to its own way) whose context
 equals the lookup's and whose tag equals the address tag. At most one head in
@@ -467,7 +468,8 @@ The install runs in this order:
    the line in the head way that it records is invalid too and that head way
    is held by an entry of the outcome queue or the stream (section 6.3).
    Otherwise whole chains whose heads are not held are evicted, one a cycle,
-   in a rotating order. The build is dropped if too few ways can be freed.
+   in a rotating order. When the free ways and the lines of those chains are
+   too few in either bank, the build is dropped before any chain is evicted.
    Ways are chosen and chains evicted only while lookups are held and stages
    T and W are empty, so every lookup in flight is already in the outcome
    queue and holds its chain.
@@ -652,7 +654,8 @@ Reset             Effect
 ================= =============================================================
 core_rst_n        Clears every valid bit, the context table, the outcome queue,
                   the stream, the cracker, the decode queue, the line builder
-                  and the output register. ``fetch_ready``,
+                  and the output register. Every line records context 0 and
+                  head way 0. ``fetch_ready``,
                   ``be_vset_ready``, ``dec_credit``, ``dec_lookup_valid`` and
                   ``ren_valid`` are low during reset. The core side of the
                   register port drops its internal acknowledge and raises
