@@ -66,7 +66,7 @@
       "+test=replace +then=certain_loop",
       "+test=flush",
       "+test=refill",
-      "+test=reset_core",
+      "+test=reset_core +then=reset_heads",
       "+test=reset_rp +then=rp_abandon"
     ]
   },

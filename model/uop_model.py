@@ -1636,11 +1636,88 @@ def run_rp_abandon():
     return case
 
 
+def run_reset_heads():
+    case = Case('reset_heads', 116, 20000)
+
+    # Set 52 and its way 1 hold the valid-array line whose reset load the
+    # sign-off's mutant draw takes away.
+    set_index = 52
+    early = [case.single_block(case.rng.randrange(low, high), set_index)
+             for low, high in ((1, 9), (9, 17))]
+    head = case.single_block(case.rng.randrange(1, 9), set_index)
+    kept = case.single_block(case.rng.randrange(1, 9), set_index)
+    miss = case.single_block(case.rng.randrange(9, 17), set_index)
+    assert [len(case.lines(block, 0)) for block in early + [head, kept, miss]] == [1, 2, 1, 1, 2]
+    head_pair = case.pair(0x08, 33)
+    others = [case.pair(0x10 | number, 40 + number) for number in range(6)]
+    fresh = case.pair(0x18, 99)
+
+    # With the first head after a reset in bank 0, chains at way 0 and at
+    # ways 4 and 1 leave head way 4 recorded in way 1. The core reset lands
+    # while they stream.
+    case.section()
+    case.install(early)
+    for block in early:
+        case.fetch(block)
+    case.wait(6)
+    case.core_reset_on()
+    case.wait(8)
+    case.core_reset_off()
+
+    # One-line chains at ways 0 and 4, the first under a pair of its own
+    case.section()
+    case.update(head_pair)
+    case.install([head])
+    case.update(0)
+    case.install([kept])
+    for pair in others:
+        case.update(pair)
+    case.update(0)
+    case.idle()
+
+    # The chain at way 0 waits behind a two-line miss in the set while a
+    # recycle of its pair clears it, so every line that still records head
+    # way 0 from the reset is held. The miss needs a way in each bank, and
+    # bank 0 has none to give even by eviction, so the build is dropped
+    # before any chain is evicted, and the chain at way 4 hits on its next
+    # lookup. Had way 1 kept head way 4 through the reset, it would be free,
+    # and the chain at way 4 would be evicted for the miss's line in bank 1.
+    # The hit does not rest on the ways chosen: with the cleared chain
+    # elsewhere, every line that records head way 0 is free and nothing is
+    # evicted either.
+    case.section()
+    case.decode(hold=True)
+    case.fetch(miss)
+    case.sync()
+    case.update(head_pair)
+    case.wait(4)
+    case.expect_hits([head])
+    case.fetch(head)
+    case.sync()
+    case.wait(8)
+    # The hit check ends without a drain, which decode's hold would block.
+    case.loop = None
+    for pair in others + [0]:
+        case.update(pair)
+    assert case.contexts.held[0] == case.pairs[head_pair]
+    case.update(fresh)
+    case.wait(12)
+    case.decode()
+    case.idle()
+
+    case.update(0)
+    case.idle()
+    case.expect_hits([kept])
+    case.fetch(kept)
+    case.idle()
+    return case
+
+
 RUNS = [run_workload, run_misses, run_contexts, run_redirects, run_stalls, run_credits,
         run_longforms, run_replace, run_flush, run_refill, run_reset_core, run_reset_rp]
 
 # cases that a bench run takes up after its own, by +then=NAME
-RUNS += [run_order, run_certain_loop, run_rp_abandon]
+RUNS += [run_order, run_certain_loop, run_rp_abandon, run_reset_heads]
 
 
 # =============================================================================
