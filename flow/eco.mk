@@ -87,8 +87,10 @@ $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/release.sha,flow/eco/release.tcl flow/
   flow/eco_timing_extract.tcl flow/eco/repair_routed.tcl flow/eco/repair_common.tcl flow/eco_timing_route.tcl))
 $$(eval $$(call eco_stamp,$$($(1)_STAMPS)/final.sha,flow/final_prepare.tcl))
 
-# Design file of the patched tree for sign-off
-$$($(1)_WORK)/design.json: $$($(1)_STAMPS)/synth.sha flow/eco/design_file.py
+# Design file of the patched tree for sign-off. The tree is a prerequisite
+# of its own, because a change of its runs or bench alone leaves the
+# synthesis stamp as it was.
+$$($(1)_WORK)/design.json: $$($(1)_STAMPS)/synth.sha flow/eco/design_file.py $(2)
 	python3 flow/eco/design_file.py $(2) $$@
 
 # Synthesis of the patched RTL with the base's script and settings
