@@ -123,7 +123,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the generated test cases match the reference model, runs the
 four-state reset simulation, runs the sign-off command on the lock, the design
-description, the twelve testbench runs (three of which run a second case after
+description, the twelve testbench runs (four of which run a second case after
 their own, with `+then=NAME`), coverage and the mutants, and takes
 the flow through synthesis, floorplan and placement, then holds the placed
 database to the floorplan and scan rules and runs the early sign-off on it.
@@ -419,10 +419,14 @@ The following are known and not yet closed:
 - `rp_abandon` places its rp reset by the previous read's measured
   acknowledge time, at offsets of -2 to +2 edges; it relies on the next
   read taking as long, and in its run only offset 0 met the acknowledge edge.
-- Mutant 102 of the current draw (`valid_array.v` line 52, `!rst_n` stuck
-  at 0 in the load of one line's context and head way) survives: the bench
-  starts from zeroed registers, so a line that reset does not load reads
-  the same. It is one of 20 control mutants (19 caught).
+- The bench case `reset_heads`, which catches mutant 102 of the current
+  draw (`valid_array.v` line 52, `!rst_n` stuck at 0 in the load of one
+  line's context and head way), reaches one line only, set 52 way 1. A lost
+  reset load in any other line of the valid array would not be seen.
+- The set-pipeline model evicts chains one at a time and drops a build only
+  when none is left to evict. The RTL and the specification (section 7.7,
+  step 3) drop a build that too few ways can serve before evicting any
+  chain, and that order was not model-checked.
 - Run 20's repair at global route ended at -35.0 ps of setup on the gating
   checks of the skid and output clock gates that `ren_ready` drives, where
   run 19 read +10.5 ps (`runs/20_release.rst`, section 2). The timing
@@ -432,10 +436,10 @@ The following are known and not yet closed:
   estimate. Two output gates of the crossbar slices are left by their port
   and hold room. Whether the routed base meets setup is not yet known: at
   this landing the router was in its third pass.
-- With registers started at random in Verilator, the assertion at
-  `deliver.v` line 221 fires in the first cycle, because `core_reset_n`
-  itself starts high. The bench starts from zeroed registers and is not
-  affected.
+- With registers started at random in Verilator, the assertions at
+  `deliver.v` line 221 and `fetch_lookup.v` line 379 fire in the first
+  cycle, before the reset has acted, because `core_reset_n` itself starts
+  high. The bench starts from zeroed registers and is not affected.
 - The kit's Verilog models of fakeram_256x128 and fakeram_256x64 OR each write
   into the old word. The sign-off command corrects them; any other simulation
   of the RTL needs plain-write models.
