@@ -136,12 +136,30 @@ Its counts after each pass, from ``5_2_route.log``:
 ============ ===================================================
 Run          Violations after each pass
 ============ ===================================================
-20           29,474  4,821
+20           29,474  4,821  3,846  150  3  2  2  2  2  2  2  2  2  2  0
 19           29,403  5,056  3,745  232  40  19  4  4  2  2  2  2  2  0
 ============ ===================================================
 
-At 00:35 the third pass had run 58 minutes (peak 37.6 GB so far). The
-timing rounds, the checker repair, the ECO revisions and the sign-offs had
-not started, so no timing figure of the routed base exists yet. The run
-stops with the session; the same command in the same checkout resumes
-from the saved stages, the router from its last saved pass.
+The router reached 0 violations at about 01:49, after 4 hours 52
+minutes beside the session's other runs (run 19 alone: 2 hours 57
+minutes). The last two violations took nine passes to clear, as in run 19.
+
+6. First Timing Round and Stop
+==============================
+
+The first timing round read the finished route on extracted wires at
++10.6 ps of setup and -17.4 ps of hold, with 173 pins over their slew
+limit and one clock leaf at 111.1 ps. The gating checks that had missed at
+global route were met on extracted wires, so the round put no delay ahead
+of any clock gate. It moved ``ren_ready``'s input buffer (``input584``) to
+its pin, replaced the tie-driven inverter ``u_decode_queue/_6193_``, and
+changed 197 cells, leaving 298 nets to route. Its route read 4,325, 814,
+426, 33, 8 and 8 violations after its first six passes and 5 after each
+of the next six, and was still running at 02:33 (run 19's first round:
+4,301, 840, 475, 43, 22, 22, 0).
+
+The session stopped at about 02:59 inside that route, and the cache folder
+did not come back in the next session, so the run ended there. No
+timing round was finished, and no figure of a repaired route, an ECO
+revision or a sign-off exists for run 20. Run 21 repeats it from an empty
+build folder (``runs/21_release.rst``).

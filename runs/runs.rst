@@ -44,6 +44,7 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 19   release 1.0: ECO A, sign-off   final       +9.8      0.0        +5.2     0         0     71,228 cells
 19   release 1.0: ECO A+B, sign-off final       +5.9      0.0        +3.9     0         4     71,267 cells
 20   mended RTL, clean clone        global rt.  -35.0     -0.306     +15.0    0         --    72,348 cells
+20   route, first timing round      detail rt.  +10.6     --         -17.4    0         0     --
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -123,6 +124,10 @@ violations. The base and ECO A passed; ECO A+B failed on 4 routing and 2
 DRC markers at one M4 place that its checker repair left.
 
 Run 20 (``runs/20_release.rst``) is ``make signoff`` from a fresh clone at
-commit 4f22ad7, the first layout of the mended RTL. Its row is the flow's
-repair at global route, with hold as the repair's last row against its
-15 ps margin.
+commit 4f22ad7, the first layout of the mended RTL. Its first row is the
+flow's repair at global route, with hold as the repair's last row against
+its 15 ps margin. Its second row is the first timing round's reading of
+the finished route on extracted wires, before its repair, with the
+router's count after its last pass. The session stopped inside that
+round's route and the cache folder did not survive it, so run 20 has no
+later figure.
