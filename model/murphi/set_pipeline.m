@@ -201,6 +201,13 @@ begin
   return !valid_array[s][w].valid & !held(s, w);
 end;
 
+-- a free way, or a line of a chain that may be evicted
+function spare_way(s : SetId; w : Way) : boolean;
+begin
+  return free_way(s, w) |
+         (valid_array[s][w].valid & !held(s, valid_array[s][w].head));
+end;
+
 procedure check_line(s : SetId; w : Way; c : Chain; index : LineIndex);
 begin
   assert !isundefined(data[s][w].address) "stream reads a way that was never written";
@@ -347,6 +354,16 @@ begin
     endfor;
     if head_found & next_found then
       builder.phase := B_DATA;
+    elsif !(exists w : Way do
+              bank_of(w) = builder.head_bank & spare_way(s, w)
+            endexists) |
+          !(builder.count = 1 |
+            exists w : Way do
+              bank_of(w) = other_bank & spare_way(s, w)
+            endexists) then
+      -- too few ways can be freed, so drop before evicting
+      clear_build();
+      builder.phase := B_END;
     else
       undefine builder.head;
       undefine builder.next;
@@ -367,10 +384,6 @@ begin
           evicted := true;
         endif;
       endfor;
-      if !evicted then
-        clear_build();
-        builder.phase := B_END;
-      endif;
     endif;
 
   case B_DATA:
