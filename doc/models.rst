@@ -136,6 +136,14 @@ context. Stage W writes the outcome entry. The stream reads the lines of the
 chains it holds, and a miss at the head of the outcome queue is cracked and
 installed in the steps of section 7.7.
 
+The victim step follows step 3 of section 7.7 and is taken once an edge. The
+builder first looks for a free way in each bank that the chain needs. When a
+bank lacks one, the build is dropped if that bank also holds no line of a
+chain whose head is not held. Otherwise one such chain with a line in a short
+bank is evicted, and the step is taken again at the next edge. The model
+evicts the chain with the lowest head way, where the RTL rotates, because the
+choice of ways does not change what the stream delivers.
+
 The sizes are listed below.
 
 ====================== ======================================================
@@ -235,14 +243,14 @@ bank.
 4. Results
 ==========
 
-The runs of ``make model`` on the final models gave the figures below, with
-four threads.
+The runs of ``make model THREADS=2`` on the final models gave the figures
+below. A layout run shared the machine, so the times are only a guide.
 
 ============== ========== =========== ======= =====================================
 Model          States     Rules fired Time    Result
 ============== ========== =========== ======= =====================================
-rp_handshake   888,244    4,575,960   30 s    no error, liveness proved
-set_pipeline   4,586,760  23,685,338  88 s    no error, no deadlock
+rp_handshake   888,244    4,575,960   29 s    no error, liveness proved
+set_pipeline   4,585,872  23,684,162  155 s   no error, no deadlock
 ============== ========== =========== ======= =====================================
 
 The runs with one rule removed are listed below. Each was made on a copy of
@@ -268,7 +276,18 @@ sp_stuck_install      data write waits for an empty queue           deadlock
 sp_no_dup_check       no duplicate check at step 1                  two heads for one address and context
 sp_hold_lookups       stage W not pinned, lookups held from the     no error (4,191,960 states)
                       tag read to the tag write
+sp_evict_first        one chain evicted before the check that       no error (4,585,520 states)
+                      enough ways can be freed
+sp_spare_head_only    drop check counts the head bank only          deadlock
 ===================== ============================================= ======================================
+
+The set-pipeline runs up to ``sp_hold_lookups`` were made before the victim
+step had its drop check. No property of the model sees whether a build evicts
+a chain before it is dropped (``sp_evict_first``), because an evicted chain
+was not held and only costs later hits, which the model does not count. The
+check is still needed for progress. In ``sp_spare_head_only`` a two-line build finds
+the other bank's way held by a hit queued behind the miss, evicts nothing and
+never ends.
 
 The ``make model`` target was also run once with the core's dropped check
 removed from ``rp_handshake.m``. The verifier stopped with an error trace after
