@@ -229,6 +229,26 @@ out of scope. Chains of three and four lines, and with them the link macro
 reads, are not modelled. The cache enable bit, the outcome report to decode,
 ``core_rst_n`` and blocks longer than four lines are left out.
 
+A way is free in the model when its line is invalid and no held lookup or
+chain names it as its head or second line. Section 6.3 decides it from the
+head way that the invalid line records instead. That rule keeps every line of
+a chain cleared while held from reuse, as the model does, and also keeps any
+other invalid line that records the same head way, such as a line of an older chain
+or a line never installed since a core reset. The model clears the recorded
+head way with the valid bit to keep the states down, so those extra lines are
+free in the model. The rule of section 6.3 was run once on a copy of the model
+that keeps the head way of invalid lines and starts every line at way 0. It
+found no error and no deadlock in 23,699,040 states, but took 735 s, past the
+300 s limit, so ``make model`` does not run it.
+
+The victim step runs while lookups continue, because the model pins stage W
+in place of holding lookups (section 3.3, item 1). A lookup can then pin a
+chain after the first eviction of a build, and the build is dropped at a later
+edge although it has evicted a chain. A copy of the model with an assertion
+against such a drop failed after 3,538,828 states. With lookups also held
+through the victim step, as the RTL holds them from its tag read until the
+ways are chosen, the same assertion held over 6,179,972 states.
+
 The model keeps a miss at the queue head until its install has ended or been
 dropped. The RTL takes the miss off the queue when the cracker starts the block,
 and holds every younger hit out of the stream until the install has ended, so
