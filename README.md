@@ -423,10 +423,14 @@ The following are known and not yet closed:
   draw (`valid_array.v` line 52, `!rst_n` stuck at 0 in the load of one
   line's context and head way), reaches one line only, set 52 way 1. A lost
   reset load in any other line of the valid array would not be seen.
-- The set-pipeline model evicts chains one at a time and drops a build only
-  when none is left to evict. The RTL and the specification (section 7.7,
-  step 3) drop a build that too few ways can serve before evicting any
-  chain, and that order was not model-checked.
+- The set-pipeline model drops a build that too few ways can serve before
+  evicting any chain, as the RTL and the specification (section 7.7, step 3)
+  do, but no invariant of the model tells that order from the reverse: a
+  copy that evicts first passes. Because the model lets lookups continue
+  through its victim step, a build can still be dropped there after an
+  eviction. Its free-way rule frees more ways than section 6.3, and the
+  rule of section 6.3 passed on a copy only past the 300 s limit
+  (protocol models, section 3.4).
 - Run 20's repair at global route ended at -35.0 ps of setup on the gating
   checks of the skid and output clock gates that `ren_ready` drives, where
   run 19 read +10.5 ps (`runs/20_release.rst`, section 2). The timing
