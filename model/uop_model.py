@@ -234,6 +234,8 @@ FETCH_HIT = 32
 ARM_REDIRECT = 1
 
 READ_EXACT, READ_HITS, READ_MISSES, READ_ANY = range(4)
+READ_NO_WAIT = 4
+READ_IN_PHASE = 8
 
 RATE_HIT, RATE_STALL, RATE_SAME_BANK, RATE_MISS = range(4)
 
@@ -494,13 +496,16 @@ class Case:
             flags |= 2 | (self.current_version() << 8)
         self.emit(OP_RP_WRITE, address, flags, data)
 
-    def rp_read(self, address, expect=None, mode=READ_EXACT, wait=True):
+    # A read in phase starts at an rp_clk edge with the same core_clk phase
+    # as the access before it, so with the core idle it takes as long.
+    def rp_read(self, address, expect=None, mode=READ_EXACT, wait=True, in_phase=False):
         if mode == READ_EXACT and expect is None:
             expect = self.store[address] if address < 0x100 else 0
             if expect is None:
                 mode = READ_ANY
                 expect = 0
-        self.emit(OP_RP_READ, address, mode | (0 if wait else 4), expect or 0)
+        flags = mode | (0 if wait else READ_NO_WAIT) | (READ_IN_PHASE if in_phase else 0)
+        self.emit(OP_RP_READ, address, flags, expect or 0)
 
     def rp_sync(self):
         self.emit(OP_RP_SYNC)
@@ -541,7 +546,8 @@ class Case:
         self.emit(OP_RP_RESET_OFF)
 
     # rp_rst_n first sampled low offset edges after the edge at which the
-    # pending access would be acknowledged, with the request dropped
+    # front end would take the acknowledge of the pending read, with the
+    # request dropped. The read must start in phase with the read before it.
     def rp_reset_at_ack(self, offset):
         self.close_loop()
         self.emit(OP_RP_RESET_ACK, offset & 0xFFFFFF)
@@ -1620,15 +1626,17 @@ def run_rp_abandon():
     case.rp_write(near, case.rng.getrandbits(64))
     case.rp_write(far, case.rng.getrandbits(64))
 
-    # A template read cut short by rp_rst_n around its acknowledge
+    # A template read cut short by rp_rst_n around its acknowledge. The
+    # reads of far start in the phase of the near read before them, and
+    # the read after the reset replays the one cut short.
     case.section()
     for offset in (-2, -1, 0, 1, 2):
         case.rp_read(near)
-        case.rp_read(far, wait=False)
+        case.rp_read(far, wait=False, in_phase=True)
         case.rp_reset_at_ack(offset)
         case.wait(44)
         case.rp_reset_off()
-        case.rp_read(far)
+        case.rp_read(far, in_phase=True)
         case.rp_read(near)
         for block in blocks:
             case.fetch(block)

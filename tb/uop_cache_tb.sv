@@ -61,6 +61,9 @@ module uop_cache_tb;
   localparam int READ_MISSES = 2;
   localparam int READ_ANY    = 3;
 
+  localparam int READ_NO_WAIT  = 4;
+  localparam int READ_IN_PHASE = 8;
+
   localparam int REN_HIGH      = 0;
   localparam int REN_RANDOM    = 1;
   localparam int REN_LOW       = 2;
@@ -371,6 +374,14 @@ module uop_cache_tb;
   bit          access_template;
   int          access_rise_cycle;
   int          rp_wait = 0;
+  bit          request_phase;
+
+  // phase of the register port against core_clk
+  int          rp_edge = 0;
+  int          phase_edges = 1;
+  int          access_start = 0;
+  bit          access_phase;
+  int          read_edges = 0;
 
   // ==========================================================================
   // Clocks
@@ -1093,11 +1104,35 @@ module uop_cache_tb;
     endcase
   endfunction
 
+  // The phase of rp_clk against core_clk repeats every phase_edges edges,
+  // because both periods are whole picoseconds. Edges of an access are
+  // numbered from 1, the first that samples rp_req high.
+  function automatic int commensurate_edges();
+    int core_ps;
+    int a;
+    int b;
+    core_ps = 2 * int'(period_ns * 500.0);
+    a = core_ps;
+    b = 5000;
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return core_ps / a;
+  endfunction
+
+  function automatic bit launch_edge();
+    return !request_phase || (rp_edge + 1 - access_start) % phase_edges == 0;
+  endfunction
+
   always @(posedge rp_clk) begin
     bit ack;
     bit reset_edge;
     ack = rp_ack;
     reset_edge = (rp_rst_n == 1'b0);
+    rp_edge++;
 
     if (reset_edge || rp_reset_request)
       access_clean = 0;
@@ -1139,7 +1174,7 @@ module uop_cache_tb;
 
       case (rp_state)
         0: begin
-          if (request_valid && !ack && !rp_reset_request) begin
+          if (request_valid && !ack && !rp_reset_request && launch_edge()) begin
             access_write = request_write;
             access_addr = request_addr;
             access_data = request_data;
@@ -1149,6 +1184,8 @@ module uop_cache_tb;
             access_rise_cycle = cycle;
             // The access time counts from the next edge, the first that samples rp_req high.
             access_rise_time = $realtime + 5.0;
+            access_start = rp_edge + 1;
+            access_phase = request_phase;
             access_clean = ren_mode == REN_HIGH && !in_reset && !core_reset_request;
             request_valid = 0;
             rp_req <= 1'b1;
@@ -1174,6 +1211,8 @@ module uop_cache_tb;
                              access_addr, $realtime - access_rise_time));
             rdata_held = rp_rdata;
             read_abandoned = 0;
+            if (!access_write)
+              read_edges = rp_edge - access_start + 1;
             finish_access();
             rp_req <= 1'b0;
             rp_state = 2;
@@ -1250,10 +1289,11 @@ module uop_cache_tb;
     request_template = write && addr < 'h100;
     request_version = (flags >> 8) & 'hff;
     request_mode = write ? 0 : flags & 3;
+    request_phase = !write && (flags & READ_IN_PHASE) != 0;
     request_valid = 1;
     rp_issued++;
     id = rp_issued;
-    if (!(write ? flags[0] : flags[2])) begin
+    if (!(write ? flags[0] : (flags & READ_NO_WAIT) != 0)) begin
       while (rp_finished < id)
         next_negedge();
     end
@@ -1319,8 +1359,6 @@ module uop_cache_tb;
 
   // The master checks rp_rdata only at edges out of rp reset. This block
   // covers the edges that it skips, where rp_ack can rise only at the first.
-  int          request_edges = 0;
-  int          ack_edges = 0;
   bit          rp_low_before = 0;
   bit          ack_before = 0;
   logic [63:0] rdata_before;
@@ -1333,31 +1371,27 @@ module uop_cache_tb;
       fail($sformatf("rp_rdata changed from %016h to %016h at an rp_clk edge in rp reset, where rp_ack stays low",
                      rdata_before, rp_rdata));
 
-    if (rp_req === 1'b1)
-      request_edges++;
-    else
-      request_edges = 0;
-    if (rise && rp_req === 1'b1 && rp_rst_n == 1'b1)
-      ack_edges = request_edges;
-
     rp_low_before = rp_rst_n == 1'b0;
     ack_before = rp_ack === 1'b1;
     rdata_before = rp_rdata;
   end
 
-  // ack_edges counts the edges from the first that samples rp_req high to
-  // the first that samples rp_ack high. rp_rst_n is driven low two edges
-  // after the target count, so offset 0 puts the first edge that samples it
-  // low where the front end takes the acknowledge, if this access takes as
-  // long as the last one.
+  // The read in flight starts in the phase of the read before it and, with
+  // the core idle, takes exactly as long. Its target is the edge where that
+  // read's acknowledge was taken, plus the offset. rp_rst_n is driven low at
+  // the edge before the target, so the target is the first to sample it low.
   task automatic rp_reset_at_ack(int offset);
     int target;
     if (offset >= 'h80_0000)
       offset -= 'h100_0000;
-    target = ack_edges - 3 + offset;
-    if (target < 1)
+    while (request_valid)
+      next_negedge();
+    target = access_start + read_edges - 2 + offset;
+    if (!access_phase || read_edges == 0)
+      fail("bench: an rp reset at the acknowledge needs a read in phase with a read before it");
+    if (target <= access_start)
       fail($sformatf("bench: rp reset at acknowledge offset %0d falls before the request", offset));
-    while (request_valid || (rp_state == 1 && request_edges < target))
+    while (rp_state == 1 && rp_edge < target - 2)
       next_negedge();
     if (rp_state != 1)
       $display("note: access at %03h acknowledged before its rp reset", access_addr);
@@ -1505,6 +1539,7 @@ module uop_cache_tb;
       $finish;
     end
     trace = $test$plusargs("trace");
+    phase_edges = commensurate_edges();
     core_seed ^= 64'(params[3]) << 17;
     rp_seed ^= 64'(params[3]) << 29;
     for (int i = 0; i < MAX_BLOCKS * MAX_PAIRS; i++)
