@@ -383,6 +383,16 @@ module uop_cache_tb;
   bit          access_phase;
   int          read_edges = 0;
 
+  // reads abandoned at their acknowledge edge
+  bit          abandon_armed = 0;
+  bit          abandon_pending = 0;
+  int          abandon_start;
+  logic [11:0] abandon_addr;
+  int          abandon_edge;
+  int          abandon_resets = 0;
+  int          abandon_replays = 0;
+  int          abandon_met = 0;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -1127,6 +1137,25 @@ module uop_cache_tb;
     return !request_phase || (rp_edge + 1 - access_start) % phase_edges == 0;
   endfunction
 
+  // The read after an abandoned one, of the same address and in its phase,
+  // replays it without the reset. The front end takes the acknowledge at
+  // the edge before the first that samples rp_ack high.
+  function automatic void judge_replay();
+    int taken;
+    abandon_pending = 0;
+    if (access_addr != abandon_addr || !access_phase || (access_start - abandon_start) % phase_edges != 0
+        || core_reset_recent()) begin
+      $display("note: read at %03h abandoned at its edge %0d has no replay in phase", abandon_addr, abandon_edge);
+      return;
+    end
+    taken = read_edges - 1;
+    abandon_replays++;
+    if (abandon_edge == taken)
+      abandon_met++;
+    $display("rp abandon: read at %03h had rp_rst_n first sampled low at its edge %0d, and its replay took the acknowledge at edge %0d (%s)",
+             abandon_addr, abandon_edge, taken, abandon_edge == taken ? "met" : $sformatf("off by %0d", abandon_edge - taken));
+  endfunction
+
   always @(posedge rp_clk) begin
     bit ack;
     bit reset_edge;
@@ -1211,8 +1240,11 @@ module uop_cache_tb;
                              access_addr, $realtime - access_rise_time));
             rdata_held = rp_rdata;
             read_abandoned = 0;
-            if (!access_write)
+            if (!access_write) begin
               read_edges = rp_edge - access_start + 1;
+              if (abandon_pending)
+                judge_replay();
+            end
             finish_access();
             rp_req <= 1'b0;
             rp_state = 2;
@@ -1245,6 +1277,12 @@ module uop_cache_tb;
       if (rp_reset_drop && rp_state != 0) begin
         if (rp_state == 1 && !access_write)
           read_abandoned = 1;
+        if (rp_state == 1 && !access_write && abandon_armed) begin
+          abandon_pending = 1;
+          abandon_start = access_start;
+          abandon_addr = access_addr;
+          abandon_edge = rp_edge + 2 - access_start;
+        end
         rp_req <= 1'b0;
         rp_state = 0;
         rp_finished++;
@@ -1395,11 +1433,29 @@ module uop_cache_tb;
       next_negedge();
     if (rp_state != 1)
       $display("note: access at %03h acknowledged before its rp reset", access_addr);
+    abandon_resets++;
+    abandon_armed = 1;
     rp_reset_drop = 1;
     rp_reset_request = 1;
     while (!rp_in_reset)
       next_negedge();
+    abandon_armed = 0;
   endtask
+
+  // A case with rp resets at the acknowledge fails unless one of them fell
+  // at the acknowledge edge, because the rp_rdata rule is otherwise untested
+  // there.
+  function automatic void check_abandon_edge();
+    if (abandon_pending)
+      $display("note: read at %03h abandoned at its edge %0d has no replay", abandon_addr, abandon_edge);
+    if (abandon_resets > 0 && abandon_met == 0)
+      fail($sformatf("%s: at none of %0d rp resets placed at the acknowledge (%0d replayed) was rp_rst_n first sampled low at the edge where the front end takes the acknowledge",
+                     test_name, abandon_resets, abandon_replays));
+    abandon_pending = 0;
+    abandon_resets = 0;
+    abandon_replays = 0;
+    abandon_met = 0;
+  endfunction
 
   // ==========================================================================
   // Chained cases
@@ -1433,6 +1489,7 @@ module uop_cache_tb;
     wait_idle(8);
     while (request_valid || rp_finished < rp_issued)
       next_negedge();
+    check_abandon_edge();
     if (credits != CREDITS)
       fail($sformatf("decode ends with %0d credits, expected %0d", credits, CREDITS));
     $display("run %s: done at cycle %0d, %0d groups, %0d micro-ops so far", test_name, cycle, groups_taken, uops_taken);
@@ -1664,6 +1721,7 @@ module uop_cache_tb;
     wait_idle(8);
     while (request_valid || rp_finished < rp_issued)
       next_negedge();
+    check_abandon_edge();
     if (credits != CREDITS)
       fail($sformatf("decode ends with %0d credits, expected %0d", credits, CREDITS));
     $display("run %s: %0d groups, %0d micro-ops, %0d redirects, fewest decode credits %0d",
