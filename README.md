@@ -416,9 +416,13 @@ The following are known and not yet closed:
   cannot be seen at the ports: no bench case fails on the 2-bit counts or
   without that term, and a probe never saw `open_blocks` reach 4. The widths
   follow the cracker's four blocks, and assertions hold each count to it.
-- `rp_abandon` places its rp reset by the previous read's measured
-  acknowledge time, at offsets of -2 to +2 edges; it relies on the next
-  read taking as long, and in its run only offset 0 met the acknowledge edge.
+- `rp_abandon` starts each abandoned read in the rp_clk phase of the read
+  before it and places its rp reset at -2 to +2 edges from that read's
+  acknowledge. Whether a reset met the edge where the front end takes the
+  acknowledge is judged from a replay of the read without the reset, which
+  assumes that both take the same time (single-micro-op blocks only, and a
+  read time that does not depend on the address). The case fails when no
+  reset met that edge. In the base and both ECO revisions offset 0 meets it.
 - The bench case `reset_heads`, which catches mutant 102 of the current
   draw (`valid_array.v` line 52, `!rst_n` stuck at 0 in the load of one
   line's context and head way), reaches one line only, set 52 way 1. A lost
