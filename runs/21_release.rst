@@ -1,0 +1,119 @@
+==============================================
+Run 21: make signoff of the Mended RTL, Again
+==============================================
+
+1. Run
+======
+
+Run 20 ended with the session that started it, inside its first timing
+round, and the build machine's cache folder came back empty, so none of
+its databases was kept (``runs/20_release.rst``, section 6). Run 21 is the
+same command
+
+.. code-block:: text
+
+   make signoff FLOW_THREADS=12 ECO_THREADS=8 SIGNOFF_ARGS=--record
+
+in a fresh clone of main at commit f9165f0 with an empty build folder,
+started at 03:04. The base stages' inputs are those of run 20. Later
+commits changed the bench, the reference model and its cases, the
+protocol models, the ECO bench patches, the ECO flow's design-file rule
+and the documents, and none of them is an input of a base stage. The clone
+was pulled to each of them before its ECO stages and sign-offs run.
+
+The ECO revisions' syntheses were made ahead, from 03:17 to 03:22, in the
+same checkout by their own targets (``1_2_yosys.v`` and ``design.json`` of
+each revision's work folder), with ``ECO_THREADS=8`` as in the command.
+Their stamps hold the patched RTL, which no later commit changed, so the
+make takes them as they are.
+
+2. Stages up to the Route
+=========================
+
+Elapsed times and peak memory from the stages' logs are listed below. Beside
+this make, the machine ran only bench simulations on 2 to 3 cores until
+the router started.
+
+============================ ========== ============ ===========
+Stage                        Elapsed    Peak memory  Run 20
+============================ ========== ============ ===========
+Synthesis                    2.0 min    0.8 GB       4.3 min
+Floorplan, macros, grid      1.6 min    1.1 GB       3.3 min
+Global placement             4.8 min    1.8 GB       8.5 min
+Resizing, detailed placement 1.5 min    1.2 GB       3.1 min
+Clock tree                   9.3 min    2.1 GB       21.6 min
+Global route and repair      18.2 min   3.5 GB       33.5 min
+============================ ========== ============ ===========
+
+Global route ended at 03:42 with run 20's figures to the last digit:
+1,027,162 um of global wire, 960 hold buffers (hold +15.0 ps), and the
+repair's last line
+
+.. code-block:: text
+
+   final |  25 |  70 |  11 |  0 |  5 |  -0.0% |  -34.977 |  -261440.6 |  -305.6 |  16 | u_xbar_slice0/u_skid_gate1/u_icg/ENA
+
+So the flow repeats exactly at 12 threads. Run 20's first timing round
+met these gating checks on extracted wires (+10.6 ps), so run 21 went on
+into the router with them.
+
+3. Router
+=========
+
+The router started at 03:45 on 12 threads. Its counts after each pass,
+from ``5_2_route.log``:
+
+============ ===================================================
+Run          Violations after each pass
+============ ===================================================
+21           29,474  4,821  3,846  150  3  2  2  2  2  2  2  2  2  2  0
+20           29,474  4,821  3,846  150  3  2  2  2  2  2  2  2  2  2  0
+============ ===================================================
+
+The counts are run 20's at every pass. The router reached 0 violations at
+06:02, after 2 hours 20 minutes (8,419 s in its log), with the machine
+otherwise running bench and model simulations and two clean-clone CI runs
+on the remaining cores; run 20 took 4 hours 52 minutes beside heavier
+work, and run 19 2 hours 57 minutes. The antenna check after it found 0
+net and 0 pin violations.
+
+4. Timing Rounds
+================
+
+The rounds ran from 06:03 to 07:10 on the finished route. Their figures,
+from the rounds' logs (slew misses are pins over 0.32 ns; setup and hold
+are each round's ``worst slack max`` and ``worst slack min`` before its
+repair):
+
+===== ============= ========= ============ ==========================================
+Round Setup, hold   Slew      Cells, nets  Router violations by pass
+===== ============= ========= ============ ==========================================
+1     +10.6, -17.4  173       197, 298     4,325  814  426  33  8  8, then 5 (15 passes)
+                                           and 1 (28 passes); ended at 1
+2     +12.5, +0.2   43        52, 94       1,180  143  49  6  6  0
+3     +5.1, +2.2    8         18, 32       963  145  44  2  2  0
+4     +5.5, +4.9    5         3, 5         83  16  1  0
+===== ============= ========= ============ ==========================================
+
+Round 1 repeated run 20's first round in every figure. It moved
+``ren_ready``'s input buffer (``input584``) from 98.6 um to its pin and
+replaced the tie-driven inverter ``u_decode_queue/_6193_`` by 82 tie cells,
+one at each load. Its setup met the margin, so it put no delay ahead of any
+clock gate. Its route held 5 violations for 15 passes and 1 for the next
+28, and ended with that one after 60 iterations and 20 minutes; the later
+rounds' routes do not count it, because it lies between held wires. It is
+left to the repair after the router checker. The release after round 4
+read 0 pins over their slew limit and 50.7 ps worst register clock slew.
+
+5. Repair after the Router Checker
+==================================
+
+The repair started at 07:10. Each check took about 2 minutes. Markers of
+each check with 17 um and 13 um tiles, the markers that both reported,
+and the nets that the pass routed again, from ``5_8_drc_check_*.log``:
+
+====== ====== ====== ====== ============
+Check  17 um  13 um  Both   Nets
+====== ====== ====== ====== ============
+1.1    235    416    161    145
+====== ====== ====== ====== ============

@@ -31,11 +31,17 @@ port's holding registers include `rp_rst_n`, and `scan_en` is timed in
 shift (specification, sections 6.3, 7.7 and 10.2; integration notes,
 section 5). Three bench cases (`order`, `certain_loop` and `rp_abandon`),
 each chained after an existing run, failed on the RTL before 4f22ad7 and
-pass on it, and the ECO patches were made again on the new base. No layout
+pass on it, and the ECO patches were made again on the new base. A fourth
+case, `reset_heads`, catches a line whose core reset does not load its
+head way (mutant 102 of the draw, which had survived). No layout
 of this RTL is signed off yet. Run 20, one
 `make signoff FLOW_THREADS=12 ECO_THREADS=8 SIGNOFF_ARGS=--record` from a
-fresh clone with an empty build folder, lays out the base and both ECO
-revisions with these changes (`runs/20_release.rst`). The figures and
+fresh clone with an empty build folder, ended with its session inside the
+timing rounds, and its databases were lost (`runs/20_release.rst`). Run 21
+is the same command from a fresh clone (`runs/21_release.rst`). At this
+landing its base was routed (0 router violations, 0 antenna violations),
+its timing rounds had ended, and its repair after the router checker was
+running. The ECO revisions and the sign-offs had not run. The figures and
 verdicts below are release 1.0's, made from the RTL before these changes,
 and are kept as its record.
 
@@ -435,15 +441,16 @@ The following are known and not yet closed:
   eviction. Its free-way rule frees more ways than section 6.3, and the
   rule of section 6.3 passed on a copy only past the 300 s limit
   (protocol models, section 3.4).
-- Run 20's repair at global route ended at -35.0 ps of setup on the gating
-  checks of the skid and output clock gates that `ren_ready` drives, where
-  run 19 read +10.5 ps (`runs/20_release.rst`, section 2). The timing
-  rounds now move `ren_ready`'s input buffer to its pin and delay the clocks
-  of the late-enabled gates (sections 3 and 4), which took the worst setup
-  from -65.1 to -19.0 ps on a copy of that database with the placement
-  estimate. Two output gates of the crossbar slices are left by their port
-  and hold room. Whether the routed base meets setup is not yet known: at
-  this landing the router was in its third pass.
+- The repair at global route of runs 20 and 21 ended at -35.0 ps of setup
+  on the gating checks of the skid and output clock gates that `ren_ready`
+  drives, where run 19 read +10.5 ps (`runs/20_release.rst`, section 2).
+  The timing rounds move `ren_ready`'s input buffer to its pin and can
+  delay the clocks of late-enabled gates (sections 3 and 4). On run 21's
+  finished route the first round read +10.6 ps on extracted wires, so those
+  checks met the margin there and no gate got a delay; the rounds ended at
+  +5.5 ps setup and +4.9 ps hold before round 4's last repair
+  (`runs/21_release.rst`, section 4). The worst setup of the routed base
+  is 5 to 7 ps lower than run 19's at the same stage.
 - With registers started at random in Verilator, the assertions at
   `deliver.v` line 221 and `fetch_lookup.v` line 379 fire in the first
   cycle, before the reset has acted, because `core_reset_n` itself starts
