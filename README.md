@@ -449,8 +449,8 @@ The following are known and not yet closed:
   finished route the first round read +10.6 ps on extracted wires, so those
   checks met the margin there and no gate got a delay; the rounds ended at
   +5.5 ps setup and +4.9 ps hold before round 4's last repair
-  (`runs/21_release.rst`, section 4). The worst setup of the routed base
-  is 5 to 7 ps lower than run 19's at the same stage.
+  (`runs/21_release.rst`, section 4), where run 19's ended at +7.2 ps and
+  +5.0 ps.
 - With registers started at random in Verilator, the assertions at
   `deliver.v` line 221 and `fetch_lookup.v` line 379 fire in the first
   cycle, before the reset has acted, because `core_reset_n` itself starts
