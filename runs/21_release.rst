@@ -104,6 +104,9 @@ clock gate. Its route held 5 violations for 15 passes and 1 for the next
 rounds' routes do not count it, because it lies between held wires. It is
 left to the repair after the router checker. The release after round 4
 read 0 pins over their slew limit and 50.7 ps worst register clock slew.
+The layout after the rounds (``5_7_timing.odb``) is drawn in
+``runs/21_timing_rounds.png`` by ``scripts/layout_picture.tcl``, the
+script of ``make picture``; its units lie as in run 19's final layout.
 
 5. Repair after the Router Checker
 ==================================
