@@ -111,12 +111,50 @@ script of ``make picture``; its units lie as in run 19's final layout.
 5. Repair after the Router Checker
 ==================================
 
-The repair started at 07:10. Each check took about 2 minutes. Markers of
-each check with 17 um and 13 um tiles, the markers that both reported,
-and the nets that the pass routed again, from ``5_8_drc_check_*.log``:
+The repair ran from 07:10 to 08:31. Each check took about 2 minutes and
+each pass about 8. Markers of each check with 17 um and 13 um tiles, the
+markers that both reported, and the nets that the pass routed again (a
+check that ends its cycle routes nothing), from ``5_8_drc_check_*.log``:
 
 ====== ====== ====== ====== ============
 Check  17 um  13 um  Both   Nets
 ====== ====== ====== ====== ============
 1.1    235    416    161    145
+1.2    106    287    32     38
+1.3    88     270    15     22
+1.4    79     261    6      6
+1.5    74     256    1      2
+1.fin  74     256    1      --
+2.1    74     256    1      2
+2.2    73     255    0      --
+3.1    80     262    7      7
+3.2    74     256    1      2
+3.3    78     260    5      2
+3.4    73     255    0      --
 ====== ====== ====== ====== ============
+
+The timing checks on extracted wires between the cycles read the figures
+below. Each repair was one cell on ``u_line_builder/snap_row[39]``'s path
+(a Vt swap) and a hold cell after the first cycle. The routes after it
+brought the markers of checks 3.1 and 3.3.
+
+========== ============ =========== ========= ==========================
+Check      Setup        Hold        Slew      Change
+========== ============ =========== ========= ==========================
+Cycle 1    +2.4 ps      +4.9 ps     0         2 cells, 6 nets routed
+Cycle 2    +1.3 ps      +5.0 ps     0         1 cell, 2 nets routed
+Cycle 3    +15.1 ps     +5.0 ps     0         none (every margin met)
+========== ============ =========== ========= ==========================
+
+6. Finish and Stop
+==================
+
+Fill, the final report and the GDS ended at 08:35, 5 hours 32 minutes
+after the start, and the base's ``6_final.odb`` and ``6_final.gds`` were
+written. ``make picture``'s script drew the final database into
+``runs/21_layout.png``. The make then went on to ECO A. The session's
+stop ends the run there, so the ECO revisions, the own checks and the
+sign-offs did not run at this landing, and no sign-off figure of run 21
+exists. The stages are saved, and the same command in the same checkout
+resumes with ECO A if the cache folder survives. The base's figures above
+are the flow's own, not the sign-off's.

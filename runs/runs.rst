@@ -45,6 +45,8 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 19   release 1.0: ECO A+B, sign-off final       +5.9      0.0        +3.9     0         4     71,267 cells
 20   mended RTL, clean clone        global rt.  -35.0     -0.306     +15.0    0         --    72,348 cells
 20   route, first timing round      detail rt.  +10.6     --         -17.4    0         0     --
+21   run 20 again, clean clone      global rt.  -35.0     -0.306     +15.0    0         --    72,348 cells
+21   base after checker repair      final       +15.1     0.0        +5.0     0         0     --
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -131,3 +133,11 @@ the finished route on extracted wires, before its repair, with the
 router's count after its last pass. The session stopped inside that
 round's route and the cache folder did not survive it, so run 20 has no
 later figure.
+
+Run 21 (``runs/21_release.rst``) is the same ``make signoff`` from a fresh
+clone at commit f9165f0, after run 20 was lost. Its first row is the
+repair at global route, run 20's to the last digit. Its second row is the
+flow's last timing check on extracted wires after the third cycle of the
+repair after the router checker, with 0 markers that both checks report.
+The base reached GDS; the ECO revisions and the sign-offs had not run at
+the landing.

@@ -39,9 +39,11 @@ of this RTL is signed off yet. Run 20, one
 fresh clone with an empty build folder, ended with its session inside the
 timing rounds, and its databases were lost (`runs/20_release.rst`). Run 21
 is the same command from a fresh clone (`runs/21_release.rst`). At this
-landing its base was routed (0 router violations, 0 antenna violations),
-its timing rounds had ended, and its repair after the router checker was
-running. The ECO revisions and the sign-offs had not run. The figures and
+landing its base was finished to GDS: 0 router violations and 0 antenna
+violations, then 0 markers that both checks of the repair after the router
+checker report, and +15.1 ps setup, +5.0 ps hold and 0 pins over their
+slew limit on extracted wires (the flow's own figures, typical-only SRAM
+views, estimates). The ECO revisions and the sign-offs had not run. The figures and
 verdicts below are release 1.0's, made from the RTL before these changes,
 and are kept as its record.
 
