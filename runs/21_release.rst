@@ -135,8 +135,8 @@ Check  17 um  13 um  Both   Nets
 
 The timing checks on extracted wires between the cycles read the figures
 below. Each repair was one cell on ``u_line_builder/snap_row[39]``'s path
-(a Vt swap) and a hold cell after the first cycle. The routes after it
-brought the markers of checks 3.1 and 3.3.
+(a Vt swap) and a hold cell after the first cycle. The route after the
+second check brought the 7 markers of check 3.1.
 
 ========== ============ =========== ========= ==========================
 Check      Setup        Hold        Slew      Change
