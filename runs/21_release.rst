@@ -152,9 +152,13 @@ Cycle 3    +15.1 ps     +5.0 ps     0         none (every margin met)
 Fill, the final report and the GDS ended at 08:35, 5 hours 32 minutes
 after the start, and the base's ``6_final.odb`` and ``6_final.gds`` were
 written. ``make picture``'s script drew the final database into
-``runs/21_layout.png``. The make then went on to ECO A. The session's
-stop ends the run there, so the ECO revisions, the own checks and the
-sign-offs did not run at this landing, and no sign-off figure of run 21
+``runs/21_layout.png``. The make then went on to ECO A, whose edit added
+2 cells and left 4 nets to route. Its first check after the router checker
+found 0 markers that both checks report, and its repair on extracted wires
+found 0 pins over their slew or capacitance limit; at 08:50 it was in its
+final report. The session's
+stop ends the run there, so ECO A's GDS, ECO A+B, the own checks and the
+sign-offs were not made at this landing, and no sign-off figure of run 21
 exists. The stages are saved, and the same command in the same checkout
 resumes with ECO A if the cache folder survives. The base's figures above
 are the flow's own, not the sign-off's.
