@@ -308,13 +308,12 @@ Revision   Target                Folder                   Database
 The cells that each ECO adds and moves are listed by its compare stage
 (``eco_2_compare.rpt``), and the sign-off of the revision judges their sum
 against 300. The sign-off counts a renamed register as one cell removed
-and one added. In release 1.0 (run 19, ``runs/19_release.rst``), ECO A
+and one added. In release 2.0 (run 21, ``runs/21_release.rst``), ECO A
 added 2 cells (an INVx1 and an OR2x2 in ``u_stream_ctrl``) and moved none,
-and its sign-off passed. ECO A+B added 38 cells with 2 flops
+and its sign-off passed. ECO A+B added 44 cells with 2 flops
 (``u_rp_if/store_bypass`` and ``u_cracker/crk_overflow_store``), its
-repair 6 buffers and its repair on extracted wires 1 buffer on the
-scan-enable net ``net12991``; it removed 6 cells and renamed 16
-registers: 61 added, 0 moved and 22 removed by the sign-off's count. Its
-sign-off failed on 4 routing and 2 DRC markers at one M4 place, listed in
-``signoff/pending``; its views are those of a revision that is not signed
-off.
+repairs on extracted wires 4 buffers after the route and 1 after the
+timing stage, and its timing stage 3 buffers and 12 hold cells, and gave
+5 cells another threshold voltage or a larger size in place; it removed
+7 cells and renamed 16 registers: 80 added, 0 moved, 23 removed and 5
+resized by the sign-off's count. Its sign-off passed.

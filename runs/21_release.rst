@@ -366,5 +366,81 @@ violations in seven passes (221, 26, 16, 1, 1, 1, 0), and
 ``eco_timing_release.tcl`` read 0 pins over the slew limit, +18.0 ps setup
 and +1.6 ps hold on extracted wires. The checker cycle that would follow
 was not run. The ECO flow now has that stage after the timing stage
-(``5_slew.ok``, commit 7dd8922); no make has run it, so release 2.0's
-ECO A+B is as signed off above.
+(``5_slew.ok``, commit 7dd8922).
+
+13. Slew Stage and Final Sign-offs
+==================================
+
+The same command in the same checkout, pulled to commit 07a9409, was
+started at 14:33. The session's stop ended it at 14:59, in ECO A's
+extraction, and it was started again at 15:00 on the same build folder.
+Nothing of the base was made again. The stages that ran, from their logs:
+
+- ECO A, timing stage (15:02 to 15:03): +15.2 ps setup and +5.1 ps hold
+  on extracted wires, both within their 5 ps margins, nothing changed.
+- ECO A, slew stage (15:05 to 15:06): 0 pins over the slew limit, 0 over
+  the capacitance limit, no database written. ECO A's final database
+  stayed as it was.
+- ECO A+B, slew stage (15:08 to 15:14): the same 69 pins over the slew
+  limit as at the first sign-off, all loads of ``u_xbar_slice0/net10098``;
+  the repair added 1 buffer and left 2 nets to route, the route took them
+  to 0 violations (221, 26, 16, 1, 1, 0), and the release read 0 pins
+  over the slew limit, +18.0 ps setup and +1.6 ps hold on extracted wires
+  and 50.7 ps worst register clock slew.
+- ECO A+B, checker cycle 4 (15:17 to 15:29): 12 markers (3 found by two
+  checks, among them the 3 end-of-line keep-out markers on M2 at (78.26,
+  47.20) um between ``u_line_builder/_07437_`` and
+  ``u_line_builder/net12305``, routed again with their clock nets), then
+  2, then 0. Each release in the cycle read +18.0 ps setup, +1.6 ps hold
+  and 0 pins over the slew limit.
+- ECO A+B, final stage and GDS (15:30 to 15:34), then the four-state
+  reset simulation and the own checks of all three revisions: every
+  chain shifts (12,932 flops in the base and ECO A, 12,934 in ECO A+B),
+  SLVT 13.6% of cells in each, utilization 49.4%, 49.4% and 49.5%, and
+  the ECO checks place the 2 new flops of ECO A+B on their leaves and
+  chains.
+
+During the base's sign-off, a partial sign-off of ECO A+B's
+``electrical`` and ``routing`` checks on the new database (``--only
+electrical,routing``, its own output folder, 15:41 to 15:49) passed every
+item and failed each check only on its pending row: "nothing fails
+under the pending row ... remove the row". Both rows were taken out of
+``signoff/pending`` (commit cf30dfb), and the checkout was pulled to that
+commit at 15:49, before ECO A+B's sign-off began. No input of a stage
+changed.
+
+The three sign-offs then ran from the make, one after the other (report
+times 16:06, 16:26 and 16:47), with ``--record``, and the make ended
+with exit 0:
+
+============================ ============== ============== ==============
+Figure                       Base           ECO A          ECO A+B
+============================ ============== ============== ==============
+Setup SS, TT, FF             +15.1, +174.2, +15.2, +172.6, +18.0, +171.1,
+                             +237.2         +237.2         +240.1
+Hold SS, TT, FF              +6.3, +9.4,    +6.3, +9.4,    +6.8, +12.8,
+                             +5.0           +5.1           +1.6
+Worst setup, mode shift, SS  +846.6         +846.6         +843.7
+Clock slew at TT             46.8 ps        46.8 ps        46.8 ps
+Cells placed                 72,606         72,608         72,665
+Cells added, moved           --             2, 0           80, 0 (23
+                                                           removed, 5
+                                                           resized)
+Worst pin slew, SS           0.319 ns       0.319 ns       0.319 ns
+Power at TT                  75.1 mW        75.1 mW        74.7 mW
+Router-rule markers          0              0              0
+DRC deck markers             0              0              0
+Verdict                      PASS, 27       PASS, 28       PASS, 28
+                             passed         passed         passed
+============================ ============== ============== ==============
+
+The verdicts: ``SIGNOFF PASS uop_cache: 27 passed``, ``SIGNOFF PASS
+uop_cache_eco_a: 28 passed`` and ``SIGNOFF PASS uop_cache_eco_ab: 28
+passed`` (each with lock, antenna, rebuilt, levels, faults and record not
+applicable, and frozen too for the base). The base's and ECO A's figures
+are those of section 11 to the digit, and ``runs/signoff.csv`` changed
+only in ECO A+B's rows (one more cell, setup +18.0 ps, wire length
+892,428 um). ``make views-eco_ab`` wrote ECO A+B's views again from its
+new final database and read each back (16:49 to 16:56: layout views
+pass, netlist and timing views pass). The final layout of ECO A+B is
+``runs/21_eco_ab_layout.png``, drawn again from that database.

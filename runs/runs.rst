@@ -51,7 +51,9 @@ Run  Design                         Stage       WNS (ps)  TNS (ns)   Hold     Ov
 21   ECO A+B after timing stage     detail rt.  +7.9      0.0        +1.6     0         --    --
 21   release 2.0: base, sign-off    final       +15.1     0.0        +5.0     0         0     72,606 cells
 21   release 2.0: ECO A, sign-off   final       +15.2     0.0        +5.1     0         0     72,608 cells
-21   release 2.0: ECO A+B, sign-off final       +18.1     0.0        +1.6     0         3     72,664 cells
+21   ECO A+B, first sign-off        final       +18.1     0.0        +1.6     0         3     72,664 cells
+21   ECO A+B after slew stage       detail rt.  +18.0     0.0        +1.6     0         0     --
+21   release 2.0: ECO A+B, sign-off final       +18.0     0.0        +1.6     0         0     72,665 cells
 ==== ============================== =========== ========= ========== ======== ========= ===== =====================
 
 The records of runs 01 and 02, of runs 03 to 05, of run 06 (the clock tree),
@@ -146,6 +148,12 @@ flow's last timing check on extracted wires after the third cycle of the
 repair after the router checker, with 0 markers that both checks report.
 The third row is ECO A+B on extracted wires after its route and two
 checker cycles, the fourth the same after the ECO timing stage's route
-and release (before its checker cycle). The last three rows are the
-sign-offs of release 2.0; the DRC column of ECO A+B counts the router-rule
-markers of its routing check (the DRC deck found none).
+and release (before its checker cycle). The next three rows are the
+sign-offs of the base and ECO A in release 2.0 and ECO A+B's first
+sign-off, which failed; its DRC column counts the router-rule markers of
+its routing check (the DRC deck found none). The next row is ECO A+B on
+extracted wires after the slew stage and its checker cycle, the last
+cycle's release with 0 markers that both checks report. The last row is
+ECO A+B's sign-off in release 2.0, from the same make after the slew
+stage (run record, section 13); the base and ECO A were signed off again
+by that make with the figures of their rows.

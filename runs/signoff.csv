@@ -52,17 +52,17 @@ uop_cache_eco_ab,bench_hit_window_start_ns,1265
 uop_cache_eco_ab,bench_miss_insts_per_cycle,2
 uop_cache_eco_ab,bench_same_bank_uops_per_cycle,4
 uop_cache_eco_ab,bench_stall_uops_per_cycle,1.8
-uop_cache_eco_ab,cell_area_um2,11837.3
+uop_cache_eco_ab,cell_area_um2,11837.6
 uop_cache_eco_ab,core_area_um2,57937.7
 uop_cache_eco_ab,die_area_um2,59008.9
-uop_cache_eco_ab,eco_cells_added_moved,79
+uop_cache_eco_ab,eco_cells_added_moved,80
 uop_cache_eco_ab,excepted_endpoints,1259
 uop_cache_eco_ab,exceptions,10
 uop_cache_eco_ab,hold_slack_ns,0.00157
 uop_cache_eco_ab,max_delays_ns,11.176
 uop_cache_eco_ab,period_ns,1.176
-uop_cache_eco_ab,power_mw,74.68
-uop_cache_eco_ab,setup_slack_ns,0.018097
+uop_cache_eco_ab,power_mw,74.6798
+uop_cache_eco_ab,setup_slack_ns,0.018026
 uop_cache_eco_ab,synth_cells,55959
 uop_cache_eco_ab,timed_endpoints,72362
-uop_cache_eco_ab,wire_length_um,892416
+uop_cache_eco_ab,wire_length_um,892428

@@ -37,47 +37,38 @@ head way (mutant 102 of the draw, which had survived).
 
 Release 2.0 is run 21 (`runs/21_release.rst`): one `make signoff
 FLOW_THREADS=12 ECO_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone at
-commit f9165f0 with an empty build folder. Session stops and two mends
-made during the run stopped it three times, and the same command in the
-same checkout went on from the saved stages each time: at 2b99895
-(records only), at 04fbb87, which added the ECO revisions' setup and hold
-repair on extracted wires (section 8 of the run record), and at 4c3eab4,
-which mended a bench check that compared rp_rdata at the first rp_clk
-edge with a value never sampled (section 10). No stage of the base was
-made again after f9165f0, since none of its inputs changed. After the
-base's sign-off the make was stopped, and the two ECO sign-offs ran side
-by side with the make's own command lines, to save half an hour; their
-figures were recorded by the runs in `runs/signoff.csv`. The verdicts:
+commit f9165f0 with an empty build folder. Session stops and mends made
+during the run stopped it five times, and the same command in the same
+checkout went on from the saved stages each time, last at commit 07a9409.
+Two mends changed ECO stages after their first run: the ECO revisions'
+setup and hold repair on extracted wires (commit 04fbb87, sections 8 and
+9 of the run record) and a last slew repair after it (commit 7dd8922,
+section 13); a third mended a bench check that compared rp_rdata at the
+first rp_clk edge with a value never sampled (commit 4c3eab4, section 10).
+No stage of the base was made again after f9165f0, since none of its
+inputs changed. The last resume ran the slew stage on both ECO
+revisions, ECO A+B's checker cycle and final stage, the own checks and
+the three sign-offs in order, and ended with exit 0. ECO A+B's two
+pending rows of the first sign-off were taken out (commit cf30dfb) before
+its sign-off, when a partial sign-off of its new database found nothing
+under them. The figures were recorded by the sign-offs in
+`runs/signoff.csv`. The verdicts:
 
 | Revision | Verdict | Cells added, moved (sign-off's count, limit 300) | Open items |
 |---|---|---|---|
 | base (`uop_cache`) | `SIGNOFF PASS uop_cache: 27 passed` | -- | none |
 | ECO A (`uop_cache_eco_a`) | `SIGNOFF PASS uop_cache_eco_a: 28 passed` | 2 added, 0 moved | none |
-| ECO A+B (`uop_cache_eco_ab`) | `SIGNOFF FAIL uop_cache_eco_ab`: failed electrical and drc, open routing | 79 added, 0 moved (23 removed, 5 resized) | 69 pins of one net over the slew limit; 3 router-rule markers (M2) at one place |
+| ECO A+B (`uop_cache_eco_ab`) | `SIGNOFF PASS uop_cache_eco_ab: 28 passed` | 80 added, 0 moved (23 removed, 5 resized) | none |
 
-The base and ECO A are signed off. ECO A+B is not. Its setup, hold,
-clock, equivalence, LVS, DRC deck, bench and frozen-placement checks
-passed; it failed:
-
-- electrical: 69 pins over the 0.32 ns slew limit at SS (45 at TT, 48 at
-  FF), worst 0.366 ns, all loads of one net, `u_xbar_slice0/net10098`
-  (79 pins). Its wires were routed again after the ECO's timing stage had
-  checked slew, and no slew repair follows that stage's checker cycle.
-- routing: 3 end-of-line keep-out markers on M2 at (78.27, 47.20) um
-  between `u_line_builder/_07437_` and `u_line_builder/net12305`, left by
-  the last checker-repair pass after the timing stage.
-- drc: only because `signoff/pending` still held release 1.0's row for
-  the deck, under which nothing failed; the deck found no marker.
-
-Both misses stand in `signoff/pending` with their figures and causes,
-and with those rows the same sign-off of the same databases reads
-`SIGNOFF OPEN uop_cache_eco_ab (not signed off): 27 passed; open:
-routing, electrical` (run record, section 12).
-Before the timing stage, ECO A+B had read -52.6 ps setup and -4.8 ps hold
-on extracted wires (run record, section 8); at sign-off its slack check
-passed at every corner.
+All three revisions are signed off, and `signoff/pending` is empty. ECO
+A+B reads +18.0 ps setup at SS and +1.6 ps hold at FF, 0 pins over the
+slew limit (worst 0.319 ns at SS), 0 router-rule and 0 DRC deck markers,
+and 0 moved cells of the frozen base. How its first sign-off in the same
+run failed, and what the ECO timing and slew stages changed, is told in
+the run record (sections 8 to 13).
 The final layouts of the base and of ECO A+B, drawn by `make picture`'s
 script, are `runs/21_layout.png` and `runs/21_eco_ab_layout.png`.
+
 ### Release 1.0
 
 Release 1.0, kept as its record, was made from the RTL before 4f22ad7. It
@@ -237,11 +228,9 @@ there, hold misses get hold cells at their endpoints, and the new cells
 are routed, released and repaired after the checker once more; the stage
 is marked by `5_timing.ok`. A last slew and capacitance repair on
 extracted wires (`5_slew.ok`, `flow/eco/repair_routed.tcl` again) follows
-that checker cycle, since the cycle routes nets with no check after it;
-it was added after release 2.0's sign-off and has not run in a make (on
-a copy of ECO A+B's routed database it added 1 buffer on the net that
-failed, routed it to 0 violations, and its release read 0 pins over the
-slew limit; the checker cycle after it was not run). The repair
+that checker cycle, since the cycle routes nets with no check after it,
+and is followed by a checker cycle of its own (in run 21 it buffered one
+net of ECO A+B and found nothing in ECO A). The repair
 works on `5_route.odb` in place, so the stage is marked done by
 `5_route.ok`, written last: a `make route` stopped inside the repair runs
 it again, and resumes after the last cycle saved under `drc_cycles/`
@@ -287,10 +276,10 @@ missing database stops it with a message. The views are listed below.
 
 Model timing rests on the typical-only fakeram views and is an estimate.
 
-In release 2.0, `make views`, `make views-eco_a` and `make views-eco_ab`
-wrote and read back every view of run 21's three final databases (13:58
-to 14:20, `runs/21_release.rst`, section 12); ECO A+B's views are those
-of a revision that is not signed off.
+In release 2.0, `make views` and `make views-eco_a` wrote and read back
+every view of run 21's base and ECO A final databases (13:58 to 14:20,
+`runs/21_release.rst`, section 12), and `make views-eco_ab` those of ECO
+A+B's final database after its slew stage (section 13).
 
 `make views FLOW_WORK=build/flow10` wrote every view of run 10's final
 database and read each back. The SPEF annotates every driver that has loads;
@@ -380,24 +369,24 @@ The following are known and not yet closed:
   route, so most of run 15's count was not the snapshot's
   (`runs/15_rebuild.rst`, sections 8 and 9; `runs/16_rebuild.rst`,
   section 4).
-- ECO A+B of release 2.0 is not signed off (see its row above). The
-  ECO timing stage (`flow/eco/repair_timing_routed.tcl`) runs one round:
-  after its route it read +7.9 ps setup and +1.6 ps hold, under the 5 ps
-  hold margin, and its checker cycle routes nets again with no timing check after
-  it; in release 2.0 no slew check followed either, which is where
-  `u_xbar_slice0/net10098` went over the slew limit (the slew stage added
-  since has not run in a make). The stage works on `5_route.odb` in place, so running it
-  again on a finished revision starts from its own result, not from the
-  checker's. A start cell keeps a larger size only where it fits at its own
-  place (`u_deliver/_225_` did not, and the repair took another way). At a
+- The ECO timing stage (`flow/eco/repair_timing_routed.tcl`) runs one
+  round: in run 21 ECO A+B read +7.9 ps setup and +1.6 ps hold after its
+  route, under the 5 ps hold margin, and its checker cycle routes nets
+  again with no timing check after it (the slew stage that follows checks
+  slew and capacitance only; its release read +18.0 ps and +1.6 ps). The
+  stage works on `5_route.odb` in place, so running it again on a
+  finished revision starts from its own result, not from the checker's.
+  A start cell keeps a larger size only where it fits at its own place
+  (`u_deliver/_225_` did not, and the repair took another way). At a
   resume where the stage's stamp is newer than a revision's route mark,
-  the stage's check runs again at each make (about 5 minutes for ECO A)
-  and changes nothing.
+  the timing and slew stages' checks run again at each make (about 5
+  minutes each for ECO A) and change nothing.
 - The checker repair routes each marker's nets again with every other net
   held. A new wire can meet a held one elsewhere, and the repair widens to
   the neighbours' nets only for a marker found again at the same place, so
   a moving marker is never widened (release 1.0: 4 markers on M4 left in
-  ECO A+B, `runs/19_release.rst`, sections 9 and 11; release 2.0: 3 on M2).
+  ECO A+B, `runs/19_release.rst`, sections 9 and 11; release 2.0's first
+  ECO A+B sign-off: 3 on M2, cleared by the slew stage's checker cycle).
 - The bench's check that rp_rdata holds in rp reset does not judge the
   first rp_clk edge of a run, which has no earlier sample.
 - The build machine was replaced three times, and the databases were lost
