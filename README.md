@@ -313,10 +313,12 @@ signed off. Open items stand in `signoff/pending` and `tb/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 526a7f0, whose change to `rtl/rp_if.v` came from a
+The RTL was frozen at commit 526a7f0, whose change to `rtl/rp_if.v` came from a
 failing gate-level bench (a write acknowledge reloaded `rp_rdata`, which the
 interface forbids). Later RTL changes need a reason from a report, a review or
-a failing test. Coverage joins CI from this commit on.
+a failing test. Coverage joins CI from this commit on. The one RTL change
+since is commit 4f22ad7, three defects each shown by a bench case that
+failed before it; release 2.0 is built from it.
 
 ## Open items and known weaknesses
 
