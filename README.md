@@ -347,8 +347,8 @@ The following are known and not yet closed:
   net is released; the stock route also left 5 markers that its router
   had read as 0. The flow now runs the checker after the timing rounds
   and after each ECO's release and routes the nets of its markers again,
-  which took gcd to 0 (`runs/15_rebuild.rst`). It has not yet run on this
-  block.
+  which took gcd to 0 (`runs/15_rebuild.rst`); on this block it has run
+  from run 17 on.
 - The repair after the router checker routes with every other net held,
   the condition that leaves such markers, so a pass can leave new ones. A
   marker on clock nets alone has its clock nets routed again, which moves
